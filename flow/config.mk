@@ -83,24 +83,27 @@ CTS_VARS               := CTS_BUFFERS CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_
                           INSERTION_LIMIT_PS SKEW_LIMIT_PS
 
 # REPAIR AFTER THE TREE
+# Extracted slews in run flow3 came up to 5% above the flow's estimate (32 pins over
+# the 320 ps limit, worst 336.5 ps), so slew is repaired with a 10% margin.
 export HOLD_MARGIN     := 8
 export HOLD_BUFFER_PERCENT := 10
-REPAIR_VARS            := SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT FAST_CORNER
+export SLEW_MARGIN     := 10
+REPAIR_VARS            := SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT FAST_CORNER SLEW_MARGIN
 
 # ROUTING
 export ROUTE_ADJUSTMENT := 0.25
-export ROUTE_THREADS   := 8
+export ROUTE_THREADS   := 10
 # The filler placer matches each gap's implant, so every flavour in use has its fill.
 FILL_MASTERS           := FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 export FILL_CELLS      := $(foreach vt,$(VT_FLAVOURS) $(CLOCK_VT),$(foreach m,$(FILL_MASTERS),$(m)_ASAP7_75t_$(vt)))
-GRT_VARS               := SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN
+GRT_VARS               := SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN
 DRT_VARS               := SIGNAL_LAYERS
 FINAL_VARS             := FILL_CELLS
 
 # ECO
 export ECO_SETUP_MARGIN := 5
 export ECO_HOLD_MARGIN := 5
-ECO_VARS               := ECO_SETUP_MARGIN ECO_HOLD_MARGIN HOLD_BUFFER_PERCENT FILL_CELLS SIGNAL_LAYERS CLOCK_LAYERS
+ECO_VARS               := SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN HOLD_BUFFER_PERCENT FILL_CELLS SIGNAL_LAYERS CLOCK_LAYERS
 
 # REPORTS
 # A mode named flow reads the flow SDC, for use before the mode SDCs exist.

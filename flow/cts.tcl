@@ -101,14 +101,12 @@ foreach entry $sram_clocks {
     puts "CTS $pin_name stays on $net_name, which has no tree"
     continue
   }
-  # The SRAM driver hangs one level above the leaves: its pin load and the
-  # halo between it and the pin make up for the level it skips.
+  # The SRAM driver is a sibling of the nearest leaf buffer. Hung one level
+  # higher, as in run flow3, the SRAM clock pins came 27 ps before the mean flop
+  # in rclk and cclk (extracted, SS), and the earliest cclk pin set that clock's
+  # skew at 86 ps.
   set leaf_buffer [$best getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
-  set upper [$parent getFirstOutput]
-  if {$upper ne "NULL" && [string match BUF* [[[$upper getInst] getMaster] getName]]} {
-    set parent [[[$upper getInst] findITerm A] getNet]
-  }
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clock_buffer_$index]
   set leaf_net [odb::dbNet_create $block sram_clock_$index]
   $leaf_net setSigType CLOCK
@@ -180,8 +178,10 @@ foreach port {rclk cclk regclk sclk} {
 
 # RCLK TRUNK RULE
 # The raw rclk nets, from the pin over the root buffer to the controller, are the
-# longest clock wires in the block. Double width and spacing halve their resistance
-# and keep neighbours off them.
+# longest clock wires in the block. Double spacing keeps neighbours off them. They
+# keep the minimum width: at double width, run flow3 broke M4.W.3 (no M4 width of
+# an even multiple of the minimum) in six places and left three M5 rect-only
+# markers where the trunk meets its pin.
 set tech [$db getTech]
 set widths {}
 set spacings {}
@@ -191,7 +191,7 @@ foreach layer_name [split [string map {M {}} $::env(CLOCK_LAYERS)] -] {
 for {set number [lindex $layer_numbers 0]} {$number <= [lindex $layer_numbers 1]} {incr number} {
   set layer [$tech findLayer M$number]
   set dbu [$tech getDbUnitsPerMicron]
-  lappend widths M$number [expr {2.0 * [$layer getWidth] / $dbu}]
+  lappend widths M$number [expr {1.0 * [$layer getWidth] / $dbu}]
   lappend spacings M$number [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings

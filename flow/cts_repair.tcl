@@ -27,7 +27,7 @@ estimate_parasitics -placement
 # SETUP, THEN HOLD
 # Hold is repaired at both corners with a margin for the step from the placement
 # estimate to extracted wires. Setup may not get worse while hold is mended.
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 estimate_parasitics -placement

@@ -13,15 +13,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2, straps on M5 and M6 over the core and the macros, M7
 # straps, and an M8/M9 mesh that carries power only. The cut pitches keep the
-# V6 and V8 arrays at the spacing the rule deck wants.
+# V6 and V8 arrays at the spacing the rule deck wants. M8 and M9 carry no signal,
+# so their pitch costs no routing: at 10.8 um in place of 21.6 the worst static
+# drop of the flow3 layout fell from 2.0% to 1.3% (with the narrow macros' grid
+# below; OpenROAD's analyze_power_grid on VDD, runs/flow_pdn.rst).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -31,6 +34,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
 # The SRAM supplies are M4 stripes, picked up by the M5 straps that cross them.
+# The narrow macros (the 6 um register file and the 6 um tall 64x28 arrays) meet
+# only one or two core straps of each net, and in run flow3 they had the worst
+# static drop of the block (3.97% at the register file, 2.2 to 2.8% at the four
+# 64x28 arrays, against 1.6% for any cell). Their grid has M5 straps of its own
+# at a fifth of the core pitch, each tied to the M6 straps above.
+define_pdn_grid -name narrow_macro -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
+  -cells {fakeregfile_32x46 fakeram7_64x28} -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
+add_pdn_stripe -grid narrow_macro -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid narrow_macro -layers {M4 M5}
+add_pdn_connect -grid narrow_macro -layers {M5 M6}
 define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
   -halo {0.5 0.5 0.5 0.5} -default
 add_pdn_connect -grid sram -layers {M4 M5}
