@@ -141,6 +141,11 @@ proc size_of {master_name} {
 # between two M4 tracks cannot be reached by the detailed router (DRT-0255), so each
 # macro moves up to the next position that puts its pins on the tracks, or down
 # where it stands at the top of the core.
+# Stacked macros stand one row apart. Abutted, as in run flow3, the router left
+# M4 spacing markers between the pin nearest the shared edge and the neighbour's
+# obstruction (four of them, at the realignment banks and the reversal column).
+set stack_gap $row_h
+
 proc place_at {name x y orient} {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
   set block [ord::get_db_block]
@@ -175,8 +180,9 @@ proc place_at {name x y orient} {
 lassign [size_of fakeram7_256x34] ra_w ra_h
 set y $cy0
 foreach name [macros fakeram7_256x34 u_realign.*] {
-  set y [place_at $name $cx0 $y MY]
+  set y [expr {[place_at $name $cx0 $y MY] + $stack_gap}]
 }
+set y [expr {$y - $stack_gap}]
 set ra_top $y
 set west_edge [expr {$cx0 + $ra_w + $halo + $min_row}]
 
@@ -215,7 +221,7 @@ foreach pair {0 2} {
 }
 set bank_x1 [expr {$bank_x0 + $row_w}]
 
-# Reversal buffers in one abutted column on the middle line, east of the
+# Reversal buffers in one column on the middle line, east of the
 # traceback, the normal detector's above the TA detector's, pins west.
 lassign [size_of fakeram7_64x28] rev_w rev_h
 set core_mid [expr {($cy0 + $cy1) / 2}]
@@ -223,7 +229,7 @@ set rev_x [snap [expr {$bank_x1 + $halo + $min_row}] $site_w]
 set y [expr {$core_mid - 2 * $rev_h}]
 set y [expr {$cy0 + round(($y - $cy0) / $row_h) * $row_h}]
 foreach name [concat [macros fakeram7_64x28 u_vd_ta.*] [macros fakeram7_64x28 u_vd_normal.*]] {
-  set y [place_at $name $rev_x $y R0]
+  set y [expr {[place_at $name $rev_x $y R0] + $stack_gap}]
 }
 
 # Output FIFO near the east edge south of the keep-out, pins east toward the
