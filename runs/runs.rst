@@ -106,3 +106,12 @@ the tree they use ideal clocks. Each name has a record beside this file.
      - 7 router markers, 6 DRC (M4.W.3)
      - 6,923 (49,197 placed cells)
      - open: slack, electrical, IR 3.97%, routing, DRC
+   * - flow_pdn (grid trial)
+     - static drop on flow3's layout, grid rebuilt
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - as flow3
+     - narrow-macro M5 grid and M8/M9 at 10.8 um: worst drop 3.97% to 1.29% (OpenROAD, VDD)
