@@ -51,25 +51,80 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# The wires of every net on a new or resized cell are routed again.
-set rerouted 0
+# The wires of every net on a new or resized cell are routed again, and those of
+# the cells beside them: a new cell can take the access of a neighbour's pin, and the
+# router then stops on that pin (DRT-1231) while its old wire stands, as on flow3's
+# SE pin of u_vd_normal.u_bmu.q_mag1[55]_reg.
+proc clear_wires {insts} {
+  set cleared 0
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} { continue }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+  }
+  return $cleared
+}
+set dbu [[$block getTech] getDbUnitsPerMicron]
+set bucket_w [expr {5 * $dbu}]
+set reach [expr {$dbu / 2}]
+set bucket_h [[lindex [$block getRows] 0] getSite]
+set bucket_h [$bucket_h getHeight]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  lappend bucket([expr {[$box xMin] / $bucket_w}],[expr {[$box yMin] / $bucket_h}]) $inst
+}
+set around {}
 foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} { continue }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
+  set box [$inst getBBox]
+  set bx [expr {[$box xMin] / $bucket_w}]
+  set by [expr {[$box yMin] / $bucket_h}]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      if {![info exists bucket([expr {$bx + $dx}],[expr {$by + $dy}])]} { continue }
+      foreach other $bucket([expr {$bx + $dx}],[expr {$by + $dy}]) {
+        set obox [$other getBBox]
+        if {[$obox xMax] >= [$box xMin] - $reach && [$obox xMin] <= [$box xMax] + $reach \
+            && [$obox yMax] >= [$box yMin] - $bucket_h && [$obox yMin] <= [$box yMax] + $bucket_h} {
+          set around_set([$other getName]) $other
+        }
+      }
     }
   }
 }
-puts "ECO $rerouted nets to route again"
+foreach name [array names around_set] { lappend around $around_set($name) }
+set rerouted [clear_wires [concat $changed $around]]
+puts "ECO $rerouted nets to route again, on [llength $changed] changed cells and the [llength $around] cells beside them"
 global_route -end_incremental -congestion_report_file $build/7_eco_congestion.rpt
 
 # ROUTE
+# Should the router still stop on a pin without access, that pin's net is cleared
+# too and the route runs again, at most three times.
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $build/7_eco_drc.rpt -verbose 1
+set log_file $build/7_eco.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build/7_eco_drc.rpt -verbose 1} message]} { break }
+  if {$attempt >= 3 || ![string match *DRT-1231* $message] || ![file exists $log_file]} {
+    error "ECO detailed route stopped: $message"
+  }
+  set channel [open $log_file]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  set stuck {}
+  foreach {match pin} $pins {
+    set pin [string map {\\ {}} $pin]
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL"} { lappend stuck [$iterm getInst] }
+  }
+  if {$stuck eq ""} { error "ECO detailed route stopped on a pin that the log does not name: $message" }
+  puts "ECO route attempt $attempt stopped on [llength $stuck] pins without access: cleared [clear_wires $stuck] nets"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
