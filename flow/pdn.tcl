@@ -16,13 +16,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # V6 and V8 arrays at the spacing the rule deck wants. M8 and M9 carry no signal,
 # so their pitch costs no routing: at 10.8 um in place of 21.6 the worst static
 # drop of the flow3 layout fell from 2.0% to 1.3% (with the narrow macros' grid
-# below; OpenROAD's analyze_power_grid on VDD, runs/flow_pdn.rst).
+# below; OpenROAD's analyze_power_grid on VDD, runs/flow_pdn.rst). Sign-off still
+# read 2.16% at the reversal column on that grid (run signoff-flow4), and the
+# routed flow4 layout used 932 um of M7 for signals, so M7 has straps every
+# 5.4 um too (0.92% in the same trial).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
