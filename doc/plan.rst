@@ -62,7 +62,7 @@ return in the very next cycle, only the close beat lies between them and the sec
 and the normal detector's last decisions of the sector see one unrelated beat within its
 two beats of trellis memory. The reference model shows errors in the last two bits of
 6 of 20 random sectors in that case and none with two or more drain beats in between.
-We accept this: the sector is already flagged by ``GAP_CLOSE``, and holding the samples
+The design accepts this: the sector is already flagged by ``GAP_CLOSE``, and holding the samples
 back would need back-pressure that the port does not have.
 
 After any end, the tail of the sector is still inside the realignment buffer and the
@@ -293,7 +293,7 @@ of cells at this size. The placed count is then about 73,000 to 79,000 with 16 T
 and 59,000 to 64,000 with 8, so 8 comes nearest the requirements' 50,000 placed cells,
 and ``TA_STATES`` is set to 8. The TA detector then has memory 3, which holds the
 filtered target of a 1+D channel, (1-D^2)(1+D) = 1+D-D^2-D^3. Throughput is unchanged.
-We do not cut function further to approach 50,000: the count is an estimate.
+Function is not cut further to approach 50,000: the count is an estimate.
 
 RTL freeze
 ~~~~~~~~~~

@@ -16,7 +16,7 @@ Cells are not on their rows before detailed placement, so the first version, whi
 
 The grid is now judged with ``-floorplanning`` and the cells by their supply pins.
 
-We planted faults in a copy of the database and the SDC: an exception on a pin that does
+Faults were planted in a copy of the database and the SDC: an exception on a pin that does
 not exist, a flop with no clock, bank 0 of the normal detector unfixed and turned to
 R90, the FIFO moved into the keep-out, and two new cells with no supply. Every one was
 reported and the check failed::

@@ -35,7 +35,7 @@ Delay chains and SRAM drivers
 The builder balances the register branch against the gated branches on its own
 estimate. After the SRAM drivers were added and the cells legalized, the gated branches
 came out earlier than the register branch, which carried two delay buffers (36 ps), so
-the chains below the controllers only added insertion. We take them out after the build
+the chains below the controllers only added insertion. The flow takes them out after the build
 (chains on the raw clock ports, which align the controllers' own flops, stay). The SRAM
 drivers hang one level above the leaves, and the test inputs (``sclk``, ``scan_en``,
 ``test_mode``, pulse counts) enter through the eastern TA bank channel below the rclk

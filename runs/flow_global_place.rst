@@ -10,8 +10,8 @@ The placer runs a real repair at that iteration and keeps it, single-threaded::
       Iter   |    Area   | Removed | Inserted |   Pins
 
 ``repair_design`` alone on the same netlist took 21 s, so the time went into the
-placer's own rebuffering. We keep its repairs virtual (``-keep_resize_below_overflow 0``)
-and remove the synthesis buffers before it, since ``repair_design`` after placement
+placer's own rebuffering. The flow keeps its repairs virtual (``-keep_resize_below_overflow 0``)
+and removes the synthesis buffers before it, since ``repair_design`` after placement
 rebuilds the trees once.
 
 The target density is derived: the padded cell area over the free rows, plus a quarter

@@ -1,7 +1,7 @@
 flow_place: first placement of the full design
 ==============================================
 
-The first full run of our own flow (``make place``) on the top with ``TA_STATES`` = 8,
+The first full run of the project's flow (``make place``) on the top with ``TA_STATES`` = 8,
 through the scan swap, timing-driven global placement, scan stitch, port buffers,
 ``repair_design`` and detailed placement, timed at SS with ideal clocks in each mode SDC.
 
@@ -36,7 +36,7 @@ had strung along one high-fanout net (450 ps), then a carry chain::
    Endpoint: u_vd_normal.u_bmu.q_mag1[53]_reg
     -236.4   slack (VIOLATED)
 
-We added ``repair_timing -setup`` before detailed placement. It rebuilt those nets and
+``repair_timing -setup`` was added before detailed placement. It rebuilt those nets and
 swapped 96 cells from RVT to LVT::
 
    [INFO RSZ-0045] Inserted 83 buffers, 23 to split loads.

@@ -30,7 +30,7 @@ Detailed routing
 
 The first iteration is the long one. In ``flow2`` it left 16,013 violations, then 2,041,
 1,309, 71, 40, 40, 26 and 23, where it stayed for three iterations: five M4 spacing
-markers and 18 rect-only markers on M4 and M5. We stopped that run by hand, since its
+markers and 18 rect-only markers on M4 and M5. The run was stopped there, since its
 RTL was already superseded and it held half the cores; its database was not written.
 
 ``flow3`` took the same course at first and then kept improving: 15,684 markers after
