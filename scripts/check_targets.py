@@ -481,9 +481,13 @@ def self_test(settings, plan, start, placed):
     expect("rs_valid given a second pin on the east edge on M9", "pins/sides", pin_on_east, odb.dbBPin_destroy)
     expect("rs_valid given a second pin on the east edge on M9", "pins/layers", pin_on_east, odb.dbBPin_destroy)
 
-    net = next(net for net in block.getNets() if net.getSigType() == "SIGNAL" and net.getWire() is None and net.getITermCount() > 1)
+    # The planted wire goes on a net of its own: on a routed layout every signal net
+    # already has its wire.
+    net_name = "check_targets_self_test"
 
     def wire_over_keepout():
+        net = odb.dbNet_create(block, net_name)
+        net.setSigType("SIGNAL")
         wire = odb.dbWire_create(net)
         encoder = odb.dbWireEncoder()
         encoder.begin(wire)
@@ -493,8 +497,12 @@ def self_test(settings, plan, start, placed):
         encoder.addPoint(int((placed.keepout[0] + 20) * dbu), y)
         encoder.end()
         return wire
-    expect(f"{plain(net.getName())} routed on M9 across the keep-out", "layers/signals", wire_over_keepout, odb.dbWire_destroy)
-    expect(f"{plain(net.getName())} routed on M9 across the keep-out", "keepout/empty", wire_over_keepout, odb.dbWire_destroy)
+    def unwire(wire):
+        net = wire.getNet()
+        odb.dbWire_destroy(wire)
+        odb.dbNet_destroy(net)
+    expect(f"{net_name} routed on M9 across the keep-out", "layers/signals", wire_over_keepout, unwire)
+    expect(f"{net_name} routed on M9 across the keep-out", "keepout/empty", wire_over_keepout, unwire)
 
     flops, _, fault = trace_chain(block, 0)
     other, _, _ = trace_chain(block, 30)
