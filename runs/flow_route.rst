@@ -40,3 +40,31 @@ about 45 minutes while ``flow2`` routed beside it, and the later ones 35 s to 3 
 each, most of it on one core. A six-iteration stop was tried in the flow while the run
 was at 33 markers and taken out again once it had gone on to 10; the run itself used the
 router's default of 64 iterations.
+
+flow4: the flow3 fixes, from a clean checkout
+---------------------------------------------
+
+``flow4`` is one ``make signoff`` on a clean clone of commit 615641f (the frozen RTL,
+with the changes that the flow3 sign-off run called for: the clock trunk rule at the
+minimum width with double spacing, SRAM clock drivers beside the leaf buffers, the
+narrow-macro M5 grid and M8/M9 at 10.8 um, stacked SRAMs one row apart, a 10% slew
+margin in repair, and the flow-only margins on the request-word bound and the scan
+inputs' hold in ``constraints/flow.sdc``). The whole target took 121.6 minutes: the
+stages to GDS, ``signoff run`` in full (1,105 s at -j 8), the views and the own checks.
+
+====================================  ==========================
+figure                                flow4
+====================================  ==========================
+setup before repair (tree built)      -30.6 ps, TNS -715 ps
+hold before repair (FF)               -87.3 ps
+hold buffers after the tree           1,235
+global route overflow                 0 (18.8% of resources)
+setup at global route after repair    +0.1 ps, TNS 0
+hold at global route after repair     -2.8 ps at FF (sclk, against the 8 ps margin)
+detailed route                        16,008, 1,830, 1,103, 18, 2, 2, 0 markers; 56 min
+====================================  ==========================
+
+The SRAM clock pins now come about as late as the flops around them, so the paths
+into the SRAMs need more hold: 1,235 hold buffers after the tree against 713 in flow3.
+Detailed routing ended clean after seven iterations, and the first took 17 minutes
+with nothing else on the machine.

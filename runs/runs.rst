@@ -115,3 +115,21 @@ the tree they use ideal clocks. Each name has a record beside this file.
      - not run
      - as flow3
      - narrow-macro M5 grid and M8/M9 at 10.8 um: worst drop 3.97% to 1.29% (OpenROAD, VDD)
+   * - flow4
+     - ``make signoff`` from a clean clone: GDS, sign-off, views, own checks
+     - +0.1 / 0 at global route after repair
+     - +20.6
+     - -2.8 at FF against the 8 ps margin (1,235 hold buffers)
+     - 0
+     - 0 router markers
+     - 11,153 um2 design area at global route
+     - the flow3 fixes close routing, DRC and the cclk skew; record in runs/flow_route.rst
+   * - signoff-flow4
+     - full sign-off run on flow4's 6_final (inside ``make signoff``)
+     - +0.5 (setup met at SS in every mode)
+     - met
+     - -0.5 at FF on one SRAM write enable; 2 pins over the slew limit
+     - 0
+     - 0 router markers, 0 DRC in 50 windows
+     - 6,991 (49,933 placed cells)
+     - open: IR 2.16% at the reversal column, one hold endpoint, 2 slew pins

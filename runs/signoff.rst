@@ -48,3 +48,42 @@ long as the first route, and was stopped unfinished at the end of the session, s
 ECO's layout was not judged. The stage needs the router held to the cleared nets. The trunk rule needs an odd width
 multiple on M4, the FIFO macro a denser grid, and the SRAM pin markers a look at their
 access; each of those is a change before routing.
+
+signoff-flow4: sign-off inside one make signoff
+===============================================
+
+``make signoff`` on a clean clone of commit 615641f (run ``flow4``) ran
+``signoff run signoff/lakina_rcd.toml -D flow=build/flow -D layout=build/flow/6_final
+-j 8`` after the GDS, 1,105 s. Verdict SIGNOFF FAIL: 23 checks passed; routing and drc
+failed only because their pending rows (from flow3) had nothing left to fail on; ir,
+slack and electrical were open. The lock check had nothing to compare in that clone,
+which had no locked limits beside it; CI compares them.
+
+=========  =========================================================================
+check      result
+=========  =========================================================================
+slack      setup met at SS in every mode (+0.5 ps worst, func and capture); hold
+           -0.48 ps at FF in every mode on one endpoint,
+           ``u_vd_normal.u_survivor.bank_we[0]_reg/QN`` to the write enable of
+           ``u_vd_normal.u_bank0.u_ram``. The flow's repair had left 4.3 ps against
+           its 8 ps margin on that bank's pins.
+electrical 2 pins over the 0.32 ns slew limit at SS, both scan inputs:
+           ``u_events.detector_beat_q[8]_reg/SI`` 0.4005 ns and
+           ``u_events.u_mark_queue.mem[1][9]_reg/SI`` 0.3442 ns.
+ir         2.16% on VDD (15.1 mV) at the reversal array ``u_vd_normal.u_rev0.u_ram``,
+           1.71% on VSS, against 2%.
+routing    0 router markers.
+drc        0 markers in the 50 windows the deck ran on.
+=========  =========================================================================
+
+Passed as well: bench, design, coverage (100% and 100%), mutants, size (50,134
+synthesized cells), placement (49,933 placed cells, 52.4%), gatesim, equiv, rtl,
+structure, crossings, macros, grid, power (79.0 mW), LVS, corners, parasitics, clocks,
+SDC, constrained, exceptions and the throughput goal. Within the same target the own
+checks passed on the final layout (scan shift through 32 chains, both controllers'
+handoffs, four-state, SLVT 0.8%, the floorplan and scan targets, and the clock tree:
+rclk skew at most 42.9 ps and insertion at most 321.6 ps from the pin in capture at SS,
+cclk skew at most 73.4 ps in func at SS), except that the targets check's bad-input
+run stopped on the routed layout (it looked for a net without a wire to plant its
+fault on); it plants the wire on a net of its own since commit d410456 and catches
+all ten faults on flow4's layout.
