@@ -227,11 +227,14 @@ include flow/own_checks.mk
 # The GDS is built, the sign-off command runs in full, then the hand-off views and
 # the own checks on the final layout. Every step runs even when one before it
 # fails, and the target fails if any did.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which later
+# runs are compared with.
 SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS  ?=
 .PHONY: signoff
 signoff: $(FINAL).gds
 	@status=0; \
-	signoff run signoff/lakina_rcd.toml -D flow=$(B) -D layout=$(FINAL) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/lakina_rcd.toml -D flow=$(B) -D layout=$(FINAL) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
