@@ -133,3 +133,12 @@ the tree they use ideal clocks. Each name has a record beside this file.
      - 0 router markers, 0 DRC in 50 windows
      - 6,991 (49,933 placed cells)
      - open: IR 2.16% at the reversal column, one hold endpoint, 2 slew pins
+   * - signoff-flow4-eco
+     - ECO stage on flow4 (sign-off's extraction), then sign-off on 7_eco
+     - +15.4 (met in every mode)
+     - met
+     - +2.8 (met in every mode and corner)
+     - 0
+     - 0 router markers, 0 DRC in 50 windows
+     - 6,993 (49,967 placed cells)
+     - the ECO closes slack and slew; open: IR 2.16% (the grid of flow4)

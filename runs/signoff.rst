@@ -87,3 +87,32 @@ cclk skew at most 73.4 ps in func at SS), except that the targets check's bad-in
 run stopped on the routed layout (it looked for a net without a wire to plant its
 fault on); it plants the wire on a net of its own since commit d410456 and catches
 all ten faults on flow4's layout.
+
+signoff-flow4-eco: the ECO stage on flow4
+=========================================
+
+``make eco`` in the same clone (commit b13319f) read sign-off's SS and FF extraction
+of ``flow4``'s routed layout (``signoff run --only parasitics``) with the flow SDC and
+its margins, and repaired it: 16 buffers on 9 slew nets, 2 resized cells and 18 hold
+buffers (36 cells), legalized with every other cell locked. The wires of the 432 nets
+on those cells and on the 205 cells beside them were cleared, and the detailed route
+ran 1,490, 176, 121, then 0 markers (31.7 minutes, while ``flow5`` routed beside it);
+the stage took 2,357 s. ``make signoff FINAL=build/flow/7_eco`` (with
+``scripts/check_targets.py`` from d410456) then judged the ECO's layout, 1,344 s:
+
+=========  =========================================================================
+check      result
+=========  =========================================================================
+slack      met in every mode and corner: setup +15.4 ps, hold +2.8 ps.
+electrical no pin over a limit.
+ir         2.16% on VDD at ``u_vd_normal.u_rev0.u_ram``, as before (the ECO leaves
+           the grid alone).
+routing    0 router markers.
+drc        0 markers in the 50 windows.
+record     setup_slack_ns moved from the -10.4 ps of runs/signoff.csv (flow3) by more
+           than the record's tolerance; the file is rewritten by the run that is
+           recorded.
+=========  =========================================================================
+
+slack, electrical, routing and drc failed only on their pending rows, which had
+nothing left to fail on. Placed cells 49,967, power 79.0 mW.
