@@ -60,9 +60,10 @@ Power
 -----
 
 The grid has M1 and M2 rails, M5 and M6 straps over the core and the macros, M7 straps
-and an M8/M9 mesh. The chip's bumps or straps feed the M9 mesh. The static drop has not
-been analysed yet; the 2% budget per rail is shared with the chip level, whose drop adds
-to the block's.
+and an M8/M9 mesh at 10.8 um. The chip's bumps or straps feed the M9 mesh. Sign-off's
+static analysis, fed over all of the block's M9 straps, read 1.56% on VDD and 1.24% on
+VSS (run signoff-flow5, 79.0 mW); the chip's drop to those straps adds to it, within the
+2% budget per rail that the two levels share.
 
 The flat block has no hierarchy below it, so flat timing across a hierarchy does not
 apply.

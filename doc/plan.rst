@@ -417,8 +417,11 @@ the south edge; ``rclk`` and ``rrst_n`` on the north edge at the keep-out bounda
 Signals use M1 to M7; M8 and M9 carry power only.
 
 Power grid: M1 and M2 rails, M5 and M6 straps over the core and over the macros (whose
-supply pins are M4 stripes), M7 straps and an M8/M9 mesh. The static drop budget is 2%
-per rail at the typical corner, with the SRAM powers of the requirements.
+supply pins are M4 stripes), M7 straps and an M8/M9 mesh; M5 to M7 at a 5.4 um pitch
+(M7 5.4 since run flow5), M8 and M9 at 10.8 um. The register file and the 64x28 arrays,
+which are only 6 um across their supply stripes, get M5 straps of their own every
+1.08 um (runs/flow_pdn.rst). The static drop budget is 2% per rail at the typical
+corner, with the SRAM powers of the requirements.
 
 Clock tree and insertion budget
 -------------------------------
@@ -426,7 +429,8 @@ Clock tree and insertion budget
 The rclk root is about 90 um from the middle of its sinks, and insertion must stay under
 350 ps from the pin through the controller to every flop in every mode. The rclk
 controller is placed near the middle of the rclk sinks, reached over a trunk of large
-buffers on M6 and M7 with a double-width rule.
+buffers on M4 to M7 with a double-spacing rule at the minimum width (double width broke
+M4.W.3 in run flow3).
 
 ===================================  ==========
 part of the rclk path at SS          budget
