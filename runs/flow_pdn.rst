@@ -65,3 +65,9 @@ The narrow-macro M5 grid and M8/M9 at 10.8 um go into ``flow/pdn.tcl``: M8 and M
 no signal, so their pitch costs no routing. M7 stays at 10.8 um, since it is a signal
 and clock layer and the limit is met without it. Sign-off's figure on the new layout is
 in the run that routes it.
+
+Sign-off's static analysis on ``flow4``, routed with this grid, read 2.16% on VDD at
+the reversal array ``u_vd_normal.u_rev0.u_ram`` (1.71% on VSS) under the workload power
+of 79.0 mW. That layout used 932 um of M7 for signals, so M7 took straps every 5.4 um
+as well (commit a94e93a, the last row of the table above); on ``flow5`` sign-off read
+1.56% on VDD and 1.24% on VSS.

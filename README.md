@@ -8,19 +8,18 @@ detector or the other by its mark, and hands bytes with a per-byte TA flag to th
 decoder on the controller clock. It is one flat ASAP7 block, `lakina_rcd`, for 850 MHz
 rclk at SS (0.63 V, 100 C), with 15 SRAMs and three clock modes on one layout.
 
-**Status: not signed off.** The RTL is frozen, and the frozen design is routed, filled,
-streamed to GDS and judged by one full `signoff run` (run `signoff-flow3`): every check
-passes except five that stand in signoff/pending with their figures (setup -10.4 ps on
-one read-word endpoint, hold -4.7 ps in shift at FF, 32 pins over the slew limit, static
-drop 3.97%, 7 router markers and 6 DRC markers). Of the own checks on the final layout,
-only the cclk skew misses (86.1 ps against 80 in func at SS).
+**Status: @STATUS@** The RTL is frozen. One `make signoff` on a clean clone (run
+`flow5`) rebuilt the design to a routed, filled GDS and ran the sign-off command in
+full, the views and the own checks; the ECO stage on sign-off's own extraction of that
+layout and a second sign-off run on the ECO's layout followed in the same clone
+(`signoff-flow5-eco`). @VERDICT@
 
-![routed layout](runs/flow3_route.png)
+![routed layout](runs/flow5_eco_route.png)
 
-Routed layout of run `flow3` (M2 to M7, 180.8 x 121.2 um die): survivor banks along the
-north (normal detector) and south (TA detector) edges, realignment banks on the west
-edge, reversal buffers and the output FIFO east of the middle, the PLL keep-out empty in
-the north-east corner.
+Routed layout of `flow5` after its ECO (M2 to M7, 180.8 x 121.2 um die): survivor
+banks along the north (normal detector) and south (TA detector) edges, realignment
+banks on the west edge, reversal buffers and the output FIFO east of the middle, the
+PLL keep-out empty in the north-east corner.
 
 ## RTL freeze
 
@@ -31,33 +30,33 @@ a report, a review or a failing test, named in its commit.
 
 ## Targets and measured results
 
-Figures name the run that made them (runs/runs.rst). `flow3` is the frozen RTL;
-`flow2` differs from it only in the reversal read flag.
+Figures name the run that made them (runs/runs.rst). `flow5` is the frozen RTL with
+the flow of commit a94e93a; `signoff-flow5-eco` judges its ECO's layout.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| rclk | 850 MHz at SS, 5% OCV, extracted | every rclk endpoint met in func and capture; worst setup -10.4 ps on one read-word bound endpoint (register file, 1,176 ps) | `signoff-flow3` |
-| cclk | 800 MHz at SS | met | `signoff-flow3` |
-| hold | 8 ps uncertainty, SS and FF | func and capture met (+1.4 ps at FF); shift -4.7 ps at FF on 4 endpoints from `scan_in[15]` | `signoff-flow3` |
-| throughput | 2 bits per rclk | 2000 bits per 1000 cycles | `signoff-flow3` (bench) |
-| port budgets | 470 / 560 / 2500 / 5000 ps | from the mean clock arrival; `sdc` and `clocks` pass | `signoff-flow3` |
-| skew in rclk and cclk | at most 80 ps every mode | rclk 74.0 ps worst (func, SS); **cclk 86.1 ps in func at SS**, counting the controller's own flops; 33 ps in shift and capture | own clock check on `flow3`, extracted |
-| insertion | at most 350 ps from the pin | rclk 305 func, 300 shift, 316 capture; cclk 222 worst (SS) | own clock check on `flow3`, extracted |
-| SLVT share | at most 35% | 0.8% (398 of 49,197 cells) | own check on `flow3` |
-| utilization | 53% at start | 52.7% of the usable core, 49.0% of the whole core at floorplan; 52.1% routed | `flow3`, `signoff-flow3` |
-| outline | 1.5 to 1 | core 178.6 x 119.1 um (1.500), die 180.8 x 121.2 um | `flow3` |
-| static IR drop | 2% per rail | **3.97% VDD, 3.84% VSS** (78.8 mW workload power) | `signoff-flow3` |
-| DRC, routing | clean | **6 M4.W.3 markers; 7 router markers** | `signoff-flow3` |
-| scan | 32 chains, rclk within 10% | 30 rclk (172 to 173 flops, 0.6% apart), 1 cclk (127), 1 regclk (80); shift simulation through all chains passes on the final netlist | own checks on `flow3` |
-| clock controllers | 20 handoffs, one and two pulses | pass on the final netlist | own checks on `flow3` |
-| placed cells | about 50,000 (estimate) | 49,197 placed cells (50,134 synthesized) | `signoff-flow3` |
-| coverage, mutants | 90%; 85% and 70% | 100% of lines and branches; 28 of 30 and 19 of 20 | `signoff-flow3` |
+| rclk | 850 MHz at SS, 5% OCV, extracted | @RCLK@ | `signoff-flow5-eco` |
+| cclk | 800 MHz at SS | met | `signoff-flow5-eco` |
+| hold | 8 ps uncertainty, SS and FF | @HOLD@ | `signoff-flow5-eco` |
+| throughput | 2 bits per rclk | 2000 bits per 1000 cycles | `signoff-flow5-eco` (bench) |
+| port budgets | 470 / 560 / 2500 / 5000 ps | from the mean clock arrival; `sdc` and `clocks` pass | `signoff-flow5-eco` |
+| skew in rclk and cclk | at most 80 ps every mode | @SKEW@ | own clock check on the ECO's layout, extracted |
+| insertion | at most 350 ps from the pin | @INS@ | own clock check on the ECO's layout, extracted |
+| SLVT share | at most 35% | @VT@ | own check on the ECO's layout |
+| utilization | 53% at start | 52.7% of the usable core, 49.0% of the whole core at floorplan; @UTIL@ routed | `flow5`, `signoff-flow5-eco` |
+| outline | 1.5 to 1 | core 178.6 x 119.1 um (1.500), die 180.8 x 121.2 um | `flow5` |
+| static IR drop | 2% per rail | @IR@ (79.0 mW workload power) | `signoff-flow5-eco` |
+| DRC, routing | clean | @DRC@ | `signoff-flow5-eco` |
+| scan | 32 chains, rclk within 10% | 30 rclk (172 to 173 flops, 0.6% apart), 1 cclk (127), 1 regclk (80); shift simulation through all chains passes on the ECO's netlist | own checks |
+| clock controllers | 20 handoffs, one and two pulses | pass on the ECO's netlist | own checks |
+| placed cells | about 50,000 (estimate) | @CELLS@ placed cells (50,134 synthesized) | `signoff-flow5-eco` |
+| coverage, mutants | 90%; 85% and 70% | 100% of lines and branches; 28 of 30 and 19 of 20 | `signoff-flow5-eco` |
 
 Insertion is read at SS with the 5% late derate, from the clock pin (doc/plan.rst,
 clock tree and insertion budget): the SDC's driving cell on the clock port adds about
-12 ps before the pin and is not the block's. The clock figures come from
-`make own-clock` on `flow3`'s routed layout with the SPEF that `signoff-flow3`
-extracted, for every mode at SS, TT and FF; clock-pin slew is at most 68 ps.
+12 ps before the pin and is not the block's. The clock figures come from the own clock
+check (`make own-clock`) on the ECO's routed layout with the SPEF that the views
+extract, for every mode at SS, TT and FF.
 
 ## Layout of the repository
 
@@ -90,17 +89,21 @@ It runs `signoff run signoff/lakina_rcd.toml --only lock,design,bench,coverage,m
 the model's tests, the flow through global and detailed placement (failing on an
 unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database, and the floorplan and scan target
-check with its self-test. It took 951 s on a clean clone of commit edc497f.
+check with its self-test. It took 954 s on a clean clone of commit 684996e.
 
 The flow runs stage by stage, each stage rerun only when the content of its inputs or
 settings changes: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `repair` (after the
 tree, SS and FF), `route` (global and detailed), `final` (fill, final views, GDS),
-`eco` (a repair on sign-off's own extraction of the routed layout), `picture`, `views`
-(abstract LEF, netlists, SPEF, Liberty per corner, mode SDCs) and `own-checks`.
-`make signoff` rebuilds everything from a clean checkout to GDS, runs the sign-off
-command in full on `FINAL` (default `build/flow/6_final`; `FINAL=build/flow/7_eco` after
-an ECO), then the views and the own checks, and fails if any of them fails. `build/` is
-a link to a cache folder and is never committed.
+`eco` (a repair on sign-off's own extraction of the routed layout, with every other
+cell locked and only the touched nets and their neighbours' routed again), `picture`,
+`views` (abstract LEF, netlists, SPEF, Liberty per corner, mode SDCs) and `own-checks`.
+`make signoff` rebuilds everything from a clean checkout to GDS, through the ECO stage,
+runs the sign-off command in full on `FINAL` (default `build/flow/7_eco`;
+`FINAL=build/flow/6_final` judges the layout before the ECO), then the views and the
+own checks, and fails if any of them fails; `SIGNOFF_ARGS=--record` writes the run's
+figures to runs/signoff.csv. On 15 cores it takes about two hours to the routed layout's
+sign-off and 1.5 more through the ECO. `build/` is a link to a cache folder and is never
+committed.
 
 ## Own checks
 
