@@ -52,7 +52,8 @@ foreach inst $locked {
 }
 
 # The wires of every net on a new or resized cell are routed again, and those of
-# the cells beside them: a new cell can take the access of a neighbour's pin, and the
+# the cells within 2 um and two rows of them (0.5 um and one row stopped flow5's
+# ECO route on the SE pin of u_vd_ta.u_traceback.bank_q[124]_reg): a new cell can take the access of a neighbour's pin, and the
 # router then stops on that pin (DRT-1231) while its old wire stands, as on flow3's
 # SE pin of u_vd_normal.u_bmu.q_mag1[55]_reg.
 proc clear_wires {insts} {
@@ -72,7 +73,7 @@ proc clear_wires {insts} {
 }
 set dbu [[$block getTech] getDbUnitsPerMicron]
 set bucket_w [expr {5 * $dbu}]
-set reach [expr {$dbu / 2}]
+set reach [expr {2 * $dbu}]
 set bucket_h [[lindex [$block getRows] 0] getSite]
 set bucket_h [$bucket_h getHeight]
 foreach inst [$block getInsts] {
@@ -86,12 +87,12 @@ foreach inst $changed {
   set bx [expr {[$box xMin] / $bucket_w}]
   set by [expr {[$box yMin] / $bucket_h}]
   foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
+    foreach dy {-2 -1 0 1 2} {
       if {![info exists bucket([expr {$bx + $dx}],[expr {$by + $dy}])]} { continue }
       foreach other $bucket([expr {$bx + $dx}],[expr {$by + $dy}]) {
         set obox [$other getBBox]
         if {[$obox xMax] >= [$box xMin] - $reach && [$obox xMin] <= [$box xMax] + $reach \
-            && [$obox yMax] >= [$box yMin] - $bucket_h && [$obox yMin] <= [$box yMax] + $bucket_h} {
+            && [$obox yMax] >= [$box yMin] - 2 * $bucket_h && [$obox yMin] <= [$box yMax] + 2 * $bucket_h} {
           set around_set([$other getName]) $other
         }
       }
@@ -118,9 +119,16 @@ for {set attempt 1} {1} {incr attempt} {
   close $channel
   set stuck {}
   foreach {match pin} $pins {
-    set pin [string map {\\ {}} $pin]
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL"} { lappend stuck [$iterm getInst] }
+    # The log names the pin as the database stores it, brackets escaped.
+    set slash [string last / $pin]
+    foreach name [list [string range $pin 0 [expr {$slash - 1}]] \
+                       [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]] {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} {
+        lappend stuck $inst
+        break
+      }
+    }
   }
   if {$stuck eq ""} { error "ECO detailed route stopped on a pin that the log does not name: $message" }
   puts "ECO route attempt $attempt stopped on [llength $stuck] pins without access: cleared [clear_wires $stuck] nets"
