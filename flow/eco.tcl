@@ -52,10 +52,11 @@ foreach inst $locked {
 }
 
 # The wires of every net on a new or resized cell are routed again, and those of
-# the cells within 2 um and two rows of them (0.5 um and one row stopped flow5's
-# ECO route on the SE pin of u_vd_ta.u_traceback.bank_q[124]_reg): a new cell can take the access of a neighbour's pin, and the
-# router then stops on that pin (DRT-1231) while its old wire stands, as on flow3's
-# SE pin of u_vd_normal.u_bmu.q_mag1[55]_reg.
+# the cells within 2 um and two rows of them: a new cell can take the access of a
+# neighbour's pin, and the router then stops on that pin (DRT-1231) while its old
+# wire stands. With no neighbours cleared that stopped flow3's ECO route (SE pin of
+# u_vd_normal.u_bmu.q_mag1[55]_reg), and with 0.5 um and one row flow5's (SE pin of
+# u_vd_ta.u_traceback.bank_q[124]_reg).
 proc clear_wires {insts} {
   set cleared 0
   foreach inst $insts {
