@@ -68,3 +68,21 @@ The SRAM clock pins now come about as late as the flops around them, so the path
 into the SRAMs need more hold: 1,235 hold buffers after the tree against 713 in flow3.
 Detailed routing ended clean after seven iterations, and the first took 17 minutes
 with nothing else on the machine.
+
+flow5: M7 straps every 5.4 um
+-----------------------------
+
+``flow5`` is one ``make signoff`` on a clean clone of commit a94e93a, which differs from
+``flow4`` only in the M7 strap pitch (runs/flow_pdn.rst). The clone took the later
+commits during its detailed route (records, the targets self-test and the Makefile's
+``SIGNOFF_ARGS``; no stage input). The target took 125.8 minutes with ``make eco`` of
+``flow4`` and a CI dry run sharing the machine for part of it.
+
+Up to global route the figures equal flow4's (setup -30.6 ps and hold -87.3 ps after
+the tree, 1,235 hold buffers, no overflow at 19.1% of resources). At global route after
+repair setup was -0.3 ps and two scan inputs were over the slew limit in the flow's own
+estimate: ``u_events.detector_beat_q[8]_reg/SI`` (331.9 ps) and
+``u_events.u_mark_queue.mem[1][9]_reg/SI`` (320.8 ps). Each is a two-pin net from the
+port buffer of a ``scan_in`` pin near x = 25 um on the south edge to the first flop of
+its chain near x = 165 um, 140 um away; repair left both. Detailed routing ran 15,871,
+1,880, 1,199, 44, 5, 5, then 0 markers in 60.7 minutes.

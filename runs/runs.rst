@@ -142,3 +142,21 @@ the tree they use ideal clocks. Each name has a record beside this file.
      - 0 router markers, 0 DRC in 50 windows
      - 6,993 (49,967 placed cells)
      - the ECO closes slack and slew; open: IR 2.16% (the grid of flow4)
+   * - flow5
+     - ``make signoff`` from a clean clone (M7 straps at 5.4 um)
+     - -0.3 at global route after repair
+     - +20.4
+     - +8.1 at FF after repair (1,235 hold buffers)
+     - 0
+     - 0 router markers
+     - 11,153 um2 design area at global route
+     - the grid that meets the static drop limit; record in runs/flow_route.rst
+   * - signoff-flow5
+     - full sign-off run on flow5's 6_final (inside ``make signoff``)
+     - -1.9 (one endpoint)
+     - met
+     - -0.43 at FF on one SRAM write enable; 2 pins over the slew limit
+     - 0
+     - 0 router markers, 0 DRC in 50 windows
+     - 6,991 (49,924 placed cells)
+     - IR 1.56% closes; open before the ECO: slack, electrical

@@ -116,3 +116,40 @@ record     setup_slack_ns moved from the -10.4 ps of runs/signoff.csv (flow3) by
 
 slack, electrical, routing and drc failed only on their pending rows, which had
 nothing left to fail on. Placed cells 49,967, power 79.0 mW.
+
+signoff-flow5: sign-off inside make signoff, M7 at 5.4 um
+=========================================================
+
+``make signoff`` on ``flow5`` (``-D layout=build/flow/6_final -j 8``), 1,170 s. Verdict
+SIGNOFF FAIL: 23 checks passed; routing, ir and drc failed only on their pending rows;
+slack and electrical were open.
+
+=========  =========================================================================
+check      result
+=========  =========================================================================
+slack      setup -1.9 ps at SS in func and capture on one endpoint
+           (``u_vd_normal.u_traceback.beat_q[18]_reg`` to ``merge_state[0]_reg``);
+           hold -0.43 ps at FF in every mode on the write enable of
+           ``u_vd_normal.u_bank0.u_ram``, as in flow4.
+electrical 2 pins over the 0.32 ns slew limit at SS: ``u_events.u_mark_queue.mem[1][8]``
+           and ``mem[1][9]`` SI, 0.3725 and 0.3625 ns (scan inputs from their port
+           buffers, runs/flow_route.rst).
+ir         1.56% on VDD (10.9 mV), 1.24% on VSS.
+routing    0 router markers.
+drc        0 markers in 50 windows.
+=========  =========================================================================
+
+Placed cells 49,924, utilization 52.4%, power 79.0 mW, 1,005 um of M7 signal wire. The
+own checks in the same target passed: scan shift through 32 chains (354 cycles), both
+controllers' handoffs, four-state, the clock tree (rclk skew at most 42.4 ps, insertion
+at most 324.2 ps from the pin in capture at SS; cclk skew at most 73.8 ps in func at
+SS), SLVT 0.8%, and the floorplan and scan targets with all ten of their bad inputs
+caught.
+
+The first ``make eco`` on flow5 (commit 686e3ea) repaired 7 slew nets with 12 buffers,
+swapped 14 cells' flavour and added 21 hold buffers, cleared the wires of 566 nets on
+those 48 cells and the 258 cells within 0.5 um and a row of them, and its detailed route
+then stopped with DRT-1231 on the SE pin of ``u_vd_ta.u_traceback.bank_q[124]_reg``; the
+retry could not name the pin, since the log gives it with its brackets escaped. The
+stage now clears the cells within 2 um and two rows and finds such a pin by its escaped
+name (commit 4600c1e).
