@@ -46,6 +46,17 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO [llength $changed] new or resized cells, [llength $locked] locked"
+# New cells keep a site clear on each side. Abutted to an unchanged flop, a new
+# buffer left its SE pin with no access point in flow5's ECO (DRT-1231 on
+# u_vd_ta.u_traceback.bank_q[124]_reg), whatever wires were cleared around it.
+set new_cells {}
+foreach inst $changed {
+  if {![info exists master_of([$inst getName])]} { lappend new_cells [$inst getName] }
+}
+if {$new_cells ne {}} {
+  set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
+}
+puts "ECO [llength $new_cells] new cells padded by a site on each side"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
