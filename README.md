@@ -8,18 +8,21 @@ detector or the other by its mark, and hands bytes with a per-byte TA flag to th
 decoder on the controller clock. It is one flat ASAP7 block, `lakina_rcd`, for 850 MHz
 rclk at SS (0.63 V, 100 C), with 15 SRAMs and three clock modes on one layout.
 
-**Status: @STATUS@** The RTL is frozen. One `make signoff` on a clean clone (run
-`flow5`) rebuilt the design to a routed, filled GDS and ran the sign-off command in
-full, the views and the own checks; the ECO stage on sign-off's own extraction of that
-layout and a second sign-off run on the ECO's layout followed in the same clone
-(`signoff-flow5-eco`). @VERDICT@
+**Status: not signed off.** The RTL is frozen. One `make signoff` on a clean clone
+(run `flow5`) rebuilt the design to a routed, filled GDS, ran the sign-off command in
+full in all three modes at SS, TT and FF (`signoff-flow5`), the views and the own
+checks. Every check passes except two that stand in signoff/pending with their
+figures: setup -1.9 ps on one endpoint and hold -0.43 ps on one SRAM write enable, and
+two scan-input pins over the slew limit. The ECO stage closed the same kind of misses on
+the previous layout (`signoff-flow4-eco`: slack and slew met), but on `flow5` its
+detailed route stops with DRT-1231 on a pin without access. Every own check passes.
 
-![routed layout](runs/flow5_eco_route.png)
+![routed layout](runs/flow5_route.png)
 
-Routed layout of `flow5` after its ECO (M2 to M7, 180.8 x 121.2 um die): survivor
-banks along the north (normal detector) and south (TA detector) edges, realignment
-banks on the west edge, reversal buffers and the output FIFO east of the middle, the
-PLL keep-out empty in the north-east corner.
+Routed layout of `flow5` (M2 to M7, 180.8 x 121.2 um die; the M5 to M7 straps are the
+regular mesh): survivor banks along the north (normal detector) and south (TA detector)
+edges, realignment banks on the west edge, reversal buffers and the output FIFO east of
+the middle, the PLL keep-out empty in the north-east corner.
 
 ## RTL freeze
 
@@ -31,32 +34,33 @@ a report, a review or a failing test, named in its commit.
 ## Targets and measured results
 
 Figures name the run that made them (runs/runs.rst). `flow5` is the frozen RTL with
-the flow of commit a94e93a; `signoff-flow5-eco` judges its ECO's layout.
+the flow of commit a94e93a; `signoff-flow5` is the sign-off run inside its
+`make signoff`.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| rclk | 850 MHz at SS, 5% OCV, extracted | @RCLK@ | `signoff-flow5-eco` |
-| cclk | 800 MHz at SS | met | `signoff-flow5-eco` |
-| hold | 8 ps uncertainty, SS and FF | @HOLD@ | `signoff-flow5-eco` |
-| throughput | 2 bits per rclk | 2000 bits per 1000 cycles | `signoff-flow5-eco` (bench) |
-| port budgets | 470 / 560 / 2500 / 5000 ps | from the mean clock arrival; `sdc` and `clocks` pass | `signoff-flow5-eco` |
-| skew in rclk and cclk | at most 80 ps every mode | @SKEW@ | own clock check on the ECO's layout, extracted |
-| insertion | at most 350 ps from the pin | @INS@ | own clock check on the ECO's layout, extracted |
-| SLVT share | at most 35% | @VT@ | own check on the ECO's layout |
-| utilization | 53% at start | 52.7% of the usable core, 49.0% of the whole core at floorplan; @UTIL@ routed | `flow5`, `signoff-flow5-eco` |
+| rclk | 850 MHz at SS, 5% OCV, extracted | setup met on every rclk endpoint but one: -1.9 ps on `u_vd_normal.u_traceback.merge_state[0]` (func and capture); +15.4 ps after the ECO on flow4 | `signoff-flow5` |
+| cclk | 800 MHz at SS | met | `signoff-flow5` |
+| hold | 8 ps uncertainty, SS and FF | met everywhere but one SRAM write enable, -0.43 ps at FF; +2.8 ps after the ECO on flow4 | `signoff-flow5` |
+| throughput | 2 bits per rclk | 2000 bits per 1000 cycles | `signoff-flow5` (bench) |
+| port budgets | 470 / 560 / 2500 / 5000 ps | from the mean clock arrival; `sdc` and `clocks` pass | `signoff-flow5` |
+| skew in rclk and cclk | at most 80 ps every mode | rclk 42.4 ps worst; cclk 73.8 ps worst (func, SS), counting the controller's own flops | own clock check on `flow5`, extracted |
+| insertion | at most 350 ps from the pin | rclk 301.5 func, 324.2 capture (SS); cclk 231.2 (SS) | own clock check on `flow5`, extracted |
+| SLVT share | at most 35% | 0.8% (402 of 49,924 cells) | own check on `flow5` |
+| utilization | 53% at start | 52.7% of the usable core, 49.0% of the whole core at floorplan; 52.4% routed | `flow5`, `signoff-flow5` |
 | outline | 1.5 to 1 | core 178.6 x 119.1 um (1.500), die 180.8 x 121.2 um | `flow5` |
-| static IR drop | 2% per rail | @IR@ (79.0 mW workload power) | `signoff-flow5-eco` |
-| DRC, routing | clean | @DRC@ | `signoff-flow5-eco` |
-| scan | 32 chains, rclk within 10% | 30 rclk (172 to 173 flops, 0.6% apart), 1 cclk (127), 1 regclk (80); shift simulation through all chains passes on the ECO's netlist | own checks |
-| clock controllers | 20 handoffs, one and two pulses | pass on the ECO's netlist | own checks |
-| placed cells | about 50,000 (estimate) | @CELLS@ placed cells (50,134 synthesized) | `signoff-flow5-eco` |
-| coverage, mutants | 90%; 85% and 70% | 100% of lines and branches; 28 of 30 and 19 of 20 | `signoff-flow5-eco` |
+| static IR drop | 2% per rail | 1.56% VDD, 1.24% VSS (79.0 mW workload power) | `signoff-flow5` |
+| DRC, routing | clean | 0 router markers; 0 DRC markers in the 50 windows that the deck ran on | `signoff-flow5` |
+| scan | 32 chains, rclk within 10% | 30 rclk (172 to 173 flops, 0.6% apart), 1 cclk (127), 1 regclk (80); shift simulation through all chains passes on the final netlist | own checks |
+| clock controllers | 20 handoffs, one and two pulses | pass on the final netlist | own checks |
+| placed cells | about 50,000 (estimate) | 49,924 placed cells (50,134 synthesized) | `signoff-flow5` |
+| coverage, mutants | 90%; 85% and 70% | 100% of lines and branches; 28 of 30 and 19 of 20 | `signoff-flow5` |
 
 Insertion is read at SS with the 5% late derate, from the clock pin (doc/plan.rst,
 clock tree and insertion budget): the SDC's driving cell on the clock port adds about
 12 ps before the pin and is not the block's. The clock figures come from the own clock
-check (`make own-clock`) on the ECO's routed layout with the SPEF that the views
-extract, for every mode at SS, TT and FF.
+check (`make own-clock`) on `flow5`'s routed layout with the SPEF that the views
+extract, for every mode at SS, TT and FF; clock-pin slew is at most 66 ps.
 
 ## Layout of the repository
 
@@ -89,7 +93,7 @@ It runs `signoff run signoff/lakina_rcd.toml --only lock,design,bench,coverage,m
 the model's tests, the flow through global and detailed placement (failing on an
 unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database, and the floorplan and scan target
-check with its self-test. It took 954 s on a clean clone of commit 684996e.
+check with its self-test. It took 948 s on a clean clone of commit 28c8236.
 
 The flow runs stage by stage, each stage rerun only when the content of its inputs or
 settings changes: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `repair` (after the
@@ -97,13 +101,12 @@ tree, SS and FF), `route` (global and detailed), `final` (fill, final views, GDS
 `eco` (a repair on sign-off's own extraction of the routed layout, with every other
 cell locked and only the touched nets and their neighbours' routed again), `picture`,
 `views` (abstract LEF, netlists, SPEF, Liberty per corner, mode SDCs) and `own-checks`.
-`make signoff` rebuilds everything from a clean checkout to GDS, through the ECO stage,
-runs the sign-off command in full on `FINAL` (default `build/flow/7_eco`;
-`FINAL=build/flow/6_final` judges the layout before the ECO), then the views and the
-own checks, and fails if any of them fails; `SIGNOFF_ARGS=--record` writes the run's
-figures to runs/signoff.csv. On 15 cores it takes about two hours to the routed layout's
-sign-off and 1.5 more through the ECO. `build/` is a link to a cache folder and is never
-committed.
+`make signoff` rebuilds everything from a clean checkout to GDS, runs the sign-off
+command in full on `FINAL` (default `build/flow/6_final`; `FINAL=build/flow/7_eco` after
+an ECO), then the views and the own checks, and fails if any of them fails;
+`SIGNOFF_ARGS=--record` writes the run's figures to runs/signoff.csv. On `flow5` it
+took 126 minutes on 15 cores, an hour of it in detailed routing. `build/` is a link to
+a cache folder and is never committed.
 
 ## Own checks
 
@@ -116,21 +119,21 @@ hierarchy does not apply.
 
 ## Open items
 
-Each stands in signoff/pending with its figure (run `signoff-flow3` on `flow3`).
+Each stands in signoff/pending with its figure (run `signoff-flow5` on `flow5`).
 
-- Timing: setup -10.4 ps at SS on one endpoint of the register file's read-word bound,
-  hold -4.7 ps at FF in shift on four endpoints from `scan_in[15]`, and 32 pins over
-  the 0.32 ns slew limit. The ECO stage (`make eco`) repairs them on sign-off's own
-  extraction (15 slew buffers, 2 resized cells, 18 hold buffers), but its detailed
-  route reran a full first iteration over the die and did not finish, so its layout
-  has not been judged.
-- Static IR drop 3.97% on VDD and 3.84% on VSS, worst at the output FIFO register
-  file, against 2%.
-- 7 router markers (4 M4 spacing at SRAM pins, 3 M5 rect-only on rclk at its pin) and 6
-  DRC markers (M4.W.3, where the double-width clock trunk rule makes vertical M4 an even
-  multiple of its minimum width).
-- cclk skew 86.1 ps in func at SS, between the controller's own flops and the earliest
-  cclk sink.
+- Timing: setup -1.9 ps at SS on one endpoint (`u_vd_normal.u_traceback.beat_q[18]` to
+  `merge_state[0]`) and hold -0.43 ps at FF on the write enable of
+  `u_vd_normal.u_bank0.u_ram`. The flow's hold repair left 4.3 ps against its 8 ps
+  margin on that bank's pins.
+- Slew: `u_events.u_mark_queue.mem[1][8]` and `mem[1][9]` SI at 0.3725 and 0.3625 ns
+  against 0.32. Both are scan inputs whose port buffers stand near x = 25 um on the
+  south edge, 140 um from the first flop of their chain, and repair after global route
+  left them; the chain heads or the scan_in pins need to move toward each other.
+- The ECO stage (`make eco`) repairs both kinds on sign-off's own extraction. On `flow4`
+  it closed slack (+15.4 / +2.8 ps) and slew (`signoff-flow4-eco`); on `flow5` its
+  detailed route stopped three times with DRT-1231 on the SE pin of
+  `u_vd_ta.u_traceback.bank_q[124]_reg`, with the wires around the changes cleared and
+  the new cells padded a site, so its layout has not been judged. The cause is not found.
 - Four mutants survive the top-level bench (within the bars), and a unit bench catches
   each: the DROP_COUNT saturation, which needs 65,535 drops (tests/unit/infra), the
   reset term of the TA detector's metric clock gate, which the erased beats after every
