@@ -160,3 +160,12 @@ the tree they use ideal clocks. Each name has a record beside this file.
      - 0 router markers, 0 DRC in 50 windows
      - 6,991 (49,924 placed cells)
      - IR 1.56% closes; open before the ECO: slack, electrical
+   * - flow5-eco (three attempts)
+     - ECO stage on flow5: repair done, detailed route stopped
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - DRT-1231 on the SE pin of ``u_vd_ta.u_traceback.bank_q[124]_reg``, each time
+     - 48 changed cells (12 slew buffers, 14 flavour swaps, 21 hold buffers)
+     - clearing wires around the changes and padding new cells did not help; cause open

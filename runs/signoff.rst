@@ -151,5 +151,10 @@ swapped 14 cells' flavour and added 21 hold buffers, cleared the wires of 566 ne
 those 48 cells and the 258 cells within 0.5 um and a row of them, and its detailed route
 then stopped with DRT-1231 on the SE pin of ``u_vd_ta.u_traceback.bank_q[124]_reg``; the
 retry could not name the pin, since the log gives it with its brackets escaped. The
-stage now clears the cells within 2 um and two rows and finds such a pin by its escaped
-name (commit 4600c1e).
+stage then cleared the cells within 2 um and two rows (1,601 nets on 48 changed cells
+and 892 beside them; commit 4600c1e), and a third attempt padded the 34 new cells by a
+site on each side before legalizing them (commit 8f952ad). Both stopped the same way on
+the same pin, and the retry still found no pin in the log, whose last lines are written
+only when the process ends. The stage is left out of ``make signoff``'s default, and
+the cause is open: the flop is not among the new cells, and clearing its nets and
+keeping new cells off its sides did not give the pin an access point.
