@@ -156,5 +156,7 @@ and 892 beside them; commit 4600c1e), and a third attempt padded the 34 new cell
 site on each side before legalizing them (commit 8f952ad). Both stopped the same way on
 the same pin, and the retry still found no pin in the log, whose last lines are written
 only when the process ends. The stage is left out of ``make signoff``'s default, and
-the cause is open: the flop is not among the new cells, and clearing its nets and
-keeping new cells off its sides did not give the pin an access point.
+the cause is open. A rerun of the stage's repair alone showed that flop unchanged
+(SDFHx1 in LVT before and after) with no changed cell near it; the pin is an SE pin, as
+was the one that stopped flow3's ECO (``u_vd_normal.u_bmu.q_mag1[55]_reg/SE``), so the
+likely path is a cleared scan-enable net, whose every SE pin is then routed again.

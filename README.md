@@ -133,7 +133,9 @@ Each stands in signoff/pending with its figure (run `signoff-flow5` on `flow5`).
   it closed slack (+15.4 / +2.8 ps) and slew (`signoff-flow4-eco`); on `flow5` its
   detailed route stopped three times with DRT-1231 on the SE pin of
   `u_vd_ta.u_traceback.bank_q[124]_reg`, with the wires around the changes cleared and
-  the new cells padded a site, so its layout has not been judged. The cause is not found.
+  the new cells padded a site, so its layout has not been judged. The flop is unchanged
+  and far from every change; it is an SE pin, as in the flow3 ECO, which points at a
+  cleared scan-enable net whose every SE pin is routed again.
 - Four mutants survive the top-level bench (within the bars), and a unit bench catches
   each: the DROP_COUNT saturation, which needs 65,535 drops (tests/unit/infra), the
   reset term of the TA detector's metric clock gate, which the erased beats after every
