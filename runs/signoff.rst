@@ -160,3 +160,8 @@ the cause is open. A rerun of the stage's repair alone showed that flop unchange
 (SDFHx1 in LVT before and after) with no changed cell near it; the pin is an SE pin, as
 was the one that stopped flow3's ECO (``u_vd_normal.u_bmu.q_mag1[55]_reg/SE``), so the
 likely path is a cleared scan-enable net, whose every SE pin is then routed again.
+
+The run was repeated on the same layout against the new pending list, with
+``--record`` (commit 17c6467, ``-j 10``, 816 s): SIGNOFF OPEN, 25 checks passed, slack
+and electrical open on their rows with the figures above. runs/signoff.csv holds its
+figures.
