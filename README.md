@@ -93,7 +93,7 @@ It runs `signoff run signoff/lakina_rcd.toml --only lock,design,bench,coverage,m
 the model's tests, the flow through global and detailed placement (failing on an
 unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database, and the floorplan and scan target
-check with its self-test. It took 948 s on a clean clone of commit 28c8236.
+check with its self-test. It took 814 s on a clean clone of commit 66395ee.
 
 The flow runs stage by stage, each stage rerun only when the content of its inputs or
 settings changes: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `repair` (after the
