@@ -16,7 +16,7 @@ B := $(BUILD_DIR)
 FINAL ?= $(B)/6_final
 OR_RUN = $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
-.PHONY: synth synth-units floorplan pdn place cts repair route final eco picture reports ci-place clean-flow or-run FORCE
+.PHONY: synth synth-units floorplan pdn place cts repair route final eco picture gds-picture reports ci-place clean-flow or-run FORCE
 FORCE:
 
 # STAMPS
@@ -91,8 +91,8 @@ $(B)/3_gpl.odb: $(B)/3_gpl.stamp
 	/usr/bin/time -f "global_place %e s %M kB" $(OR_RUN) -log $(B)/3_gpl.log flow/global_place.tcl
 
 # REPAIR, DETAILED PLACEMENT
-$(B)/3_place.stamp: FORCE $(B)/3_gpl.odb flow/place.tcl flow/picture.py $(LOAD_TCL) $(SDC_FILES)
-	$(call write_stamp,$(B)/3_gpl.odb flow/place.tcl flow/picture.py $(LOAD_TCL) $(SDC_FILES),$(PLACE_VARS))
+$(B)/3_place.stamp: FORCE $(B)/3_gpl.odb flow/place.tcl $(LOAD_TCL) $(SDC_FILES)
+	$(call write_stamp,$(B)/3_gpl.odb flow/place.tcl $(LOAD_TCL) $(SDC_FILES),$(PLACE_VARS))
 
 $(B)/3_place.odb: $(B)/3_place.stamp
 	/usr/bin/time -f "place %e s %M kB" $(OR_RUN) -log $(B)/3_place.log flow/place.tcl
@@ -182,11 +182,21 @@ $(B)/7_eco.odb: $(B)/7_eco.stamp
 
 eco: $(B)/7_eco.gds
 
-# Picture of the final layout for the README.
+# PICTURES
+# The README picture shows the final layout's cells coloured by unit, without
+# wires, fill or taps. gds-picture draws the routed metals from the GDS instead.
+$(FINAL)_units.txt: $(FINAL).odb flow/picture.tcl
+	PICTURE_DB=$< PICTURE_CELLS=$@ $(OR_RUN) -log $(FINAL)_units.log flow/picture.tcl
+
+$(FINAL)_units.png: $(FINAL)_units.txt flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $< $@
+
+picture: $(FINAL)_units.png
+
 $(FINAL).png: $(FINAL).gds flow/gds_picture.py
 	$(PYTHON_EXE) flow/gds_picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp $@
 
-picture: $(FINAL).png
+gds-picture: $(FINAL).png
 
 # REPORTS
 $(B)/reports.stamp: FORCE $(B)/3_place.odb $(B)/4_cts.odb flow/reports.tcl $(LOAD_TCL) $(SDC_FILES)

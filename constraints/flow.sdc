@@ -57,3 +57,12 @@ set_false_path -to [get_pins {u_occ_rclk.u_scan_en_sync.sync_q1*/D u_occ_cclk.u_
 # specification; the mode SDCs, which sign-off reads, keep the specification's figures.
 set_max_delay -ignore_clock_latency 1151 -from $request_words -to [get_clocks rclk]
 set_input_delay {*}$test_clock -min -20 [get_ports {scan_in[*]}]
+
+# The SRAM inputs need 50 ps of hold, and the global-route estimate read their hold
+# up to 7 ps better than extraction at FF in run flow5 (runs/flow_margins.rst). Their
+# clock pins take 8 ps more hold uncertainty here. A pin's own uncertainty replaces the
+# clock's, so its setup figure is given too, the larger of rclk's and cclk's.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] \
+  -filter "direction == input && is_clock"]
+set_clock_uncertainty -hold 16 $sram_clock_pins
+set_clock_uncertainty -setup 38 $sram_clock_pins

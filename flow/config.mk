@@ -64,7 +64,10 @@ export SIGNAL_LAYERS   := M2-M7
 export CLOCK_LAYERS    := M4-M7
 export PLACE_PAD       := 1
 export PLACE_DENSITY_ADDON := 0.25
-export SETUP_MARGIN    := 0
+# Setup is repaired to a margin for the step from the global-route estimate to
+# the extracted layout: on the worst 50 endpoints of runs flow4 and flow5 the
+# estimate read up to 12.7 ps better than extraction (runs/flow_margins.rst).
+export SETUP_MARGIN    := 15
 # Scan scripts are owned apart from the flow. Once they are expected, a missing
 # one stops the placement stage.
 export SCAN_REQUIRED   := 1
@@ -86,9 +89,12 @@ CTS_VARS               := CTS_BUFFERS CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_
 # Extracted slews in run flow3 came up to 5% above the flow's estimate (32 pins over
 # the 320 ps limit, worst 336.5 ps), so slew is repaired with a 10% margin.
 export HOLD_MARGIN     := 8
+# Setup repair may also swap data-path cells to SLVT. Every other step keeps
+# SLVT to the clock path.
+export SETUP_VT        := SL
 export HOLD_BUFFER_PERCENT := 10
 export SLEW_MARGIN     := 10
-REPAIR_VARS            := SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT FAST_CORNER SLEW_MARGIN
+REPAIR_VARS            := SETUP_MARGIN SETUP_VT HOLD_MARGIN HOLD_BUFFER_PERCENT FAST_CORNER SLEW_MARGIN
 
 # ROUTING
 export ROUTE_ADJUSTMENT := 0.25
@@ -96,7 +102,7 @@ export ROUTE_THREADS   := 10
 # The filler placer matches each gap's implant, so every flavour in use has its fill.
 FILL_MASTERS           := FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 export FILL_CELLS      := $(foreach vt,$(VT_FLAVOURS) $(CLOCK_VT),$(foreach m,$(FILL_MASTERS),$(m)_ASAP7_75t_$(vt)))
-GRT_VARS               := SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN
+GRT_VARS               := SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT SETUP_MARGIN SETUP_VT HOLD_MARGIN SLEW_MARGIN
 DRT_VARS               := SIGNAL_LAYERS
 FINAL_VARS             := FILL_CELLS
 

@@ -221,5 +221,68 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# CONTROLLER FLOPS
+# The builder lines up each controller's own flops with its domain by a delay
+# chain on the raw clock, on its own estimate before the SRAM drivers are added
+# and the chains below the controllers come out. In run flow5 that left the cclk
+# controller's flops 65 ps after the domain's mean (extracted, SS), and they set
+# cclk's skew at 73.8 ps. Chain buffers come out, nearest the flops first, while
+# the flops stay later than the domain's mean by more than half a buffer.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+# Arrivals are read in the functional mode, as sclk reaches the same flops.
+set_case_analysis 0 [get_ports {test_mode sclk}]
+foreach controller {u_occ_rclk u_occ_cclk} clock {rclk cclk} {
+  set own {}
+  set net NULL
+  foreach inst [$block getInsts] {
+    if {![string match $controller.* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} { continue }
+    if {![string match DFF* [[$inst getMaster] getName]]} { continue }
+    lappend own [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock"]
+    set net [[$inst findITerm CLK] getNet]
+  }
+  set own_names [lmap pin $own {get_full_name $pin}]
+  set domain {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[lsearch -exact $own_names [get_full_name $pin]] < 0} { lappend domain $pin }
+  }
+  if {$own eq {} || $domain eq {}} {
+    error "CTS no flops of $controller or of its domain found"
+  }
+
+  # Delay buffers from the flops back to the port
+  set chain {}
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} { break }
+    if {[string match delaybuf* [$driver getName]]} { lappend chain [$driver getName] }
+    set net [[$driver findITerm A] getNet]
+  }
+
+  set removed 0
+  while {$chain ne {}} {
+    set buffer [lindex $chain 0]
+    set step [expr {[get_property [get_pins $buffer/Y] arrival_max_rise] \
+                    - [get_property [get_pins $buffer/A] arrival_max_rise]}]
+    set excess [expr {[mean_arrival $own] - [mean_arrival $domain]}]
+    if {$excess <= 0.5 * $step} { break }
+    remove_buffers $buffer
+    set chain [lrange $chain 1 end]
+    incr removed
+    estimate_parasitics -placement
+  }
+  puts [format "CTS %s: %d delay buffers taken off its own flops' chain, %d left, flops %.1f ps after the domain's mean" \
+    $controller $removed [llength $chain] [expr {[mean_arrival $own] - [mean_arrival $domain]}]]
+}
+unset_case_analysis [get_ports {test_mode sclk}]
+
 report_clock_latency
 write_db $build/4_cts.odb

@@ -29,7 +29,9 @@ estimate_parasitics -placement
 # estimate to extracted wires. Setup may not get worse while hold is mended.
 repair_design -slew_margin $::env(SLEW_MARGIN)
 estimate_parasitics -placement
+allow_setup_vt
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+set_dont_use_cells
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)

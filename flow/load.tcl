@@ -47,6 +47,21 @@ proc set_dont_use_cells {} {
   set_dont_use $cells
 }
 
+# For setup repair only: the SETUP_VT flavours join the choice, the dont-use
+# patterns still hold. set_dont_use_cells puts them back.
+proc allow_setup_vt {} {
+  set cells {}
+  foreach vt $::env(SETUP_VT) {
+    set cells [concat $cells [get_lib_cells -quiet */*_ASAP7_75t_$vt]]
+  }
+  unset_dont_use $cells
+  set cells {}
+  foreach pattern $::env(DONT_USE_CELLS) {
+    set cells [concat $cells [get_lib_cells -quiet */$pattern]]
+  }
+  set_dont_use $cells
+}
+
 proc load_db {odb} {
   read_libs
   read_db $odb

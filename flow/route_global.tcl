@@ -22,11 +22,24 @@ report_tns -digits 1
 # The moved and added cells are routed again incrementally.
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN)
+allow_setup_vt
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+set_dont_use_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_grt_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# SECOND HOLD PASS
+# Legalizing and routing the first pass's cells moves wires again. In runs flow4
+# and flow5 that left the write enable of u_vd_normal.u_bank0.u_ram at 4.3 ps
+# against the 8 ps margin, and extraction then read it below zero.
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_grt_congestion_hold.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 global_connect
@@ -34,6 +47,9 @@ write_db $build/5_grt.odb
 
 puts "GRT after repair"
 report_corner_slack
+puts "GRT SRAM pins hold fast"
+report_checks -corner fast -path_delay min -to [get_cells -hierarchical -filter "ref_name =~ fake*"] \
+  -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area

@@ -227,6 +227,67 @@ foreach chain $chains {
   }
 }
 
+# SCAN PORTS
+# The floorplan packs the scan pins into two short stretches of the south edge,
+# which left port nets of 150 um to the eastern chains and broke the slew limit
+# after extraction in run flow5. Each chain's scan_in and scan_out pin now sits on
+# the south edge below the chain's first and last flop, on the nearest M5 track
+# that keeps 0.432 um from every other pin of that edge.
+set die [$block getDieArea]
+set pin_layer M5
+set pin_gap [expr {round(0.432 * $dbu)}]
+set pin_corner [expr {round(2.0 * $dbu)}]
+set tracks [[$block findTrackGrid [[$block getTech] findLayer $pin_layer]] getGridX]
+set taken {}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box yMin] <= [$die yMin]} {
+        lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+}
+
+proc scan_free_track {want tracks taken gap low high} {
+  set first [lindex $tracks 0]
+  set step [expr {[lindex $tracks 1] - $first}]
+  set home [expr {round(double($want - $first) / $step)}]
+  for {set offset 0} {$offset < [llength $tracks]} {incr offset} {
+    foreach index [list [expr {$home + $offset}] [expr {$home - $offset}]] {
+      if {$index < 0 || $index >= [llength $tracks]} { continue }
+      set x [lindex $tracks $index]
+      if {$x < $low || $x > $high} { continue }
+      set clear 1
+      foreach other $taken {
+        if {abs($other - $x) < $gap} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} { return $x }
+    }
+  }
+  error "scan_stitch: no free track on the south edge near $want (database units)"
+}
+
+foreach chain $chains {
+  lassign $chain index domain order
+  foreach port [list scan_in\[$index\] scan_out\[$index\]] end [list [lindex $order 0] [lindex $order end]] {
+    set bterm [scan_find_bterm $block $port]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [scan_free_track [expr {round([lindex $end 1] * $dbu)}] $tracks $taken $pin_gap \
+      [expr {[$die xMin] + $pin_corner}] [expr {[$die xMax] - $pin_corner}]]
+    lappend taken $x
+    place_pin -pin_name [$bterm getName] -layer $pin_layer \
+      -location [list [expr {double($x) / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+      -pin_size [list [expr {double([$box dx]) / $dbu}] [expr {double([$box dy]) / $dbu}]]
+  }
+}
+
 # REPORT
 file mkdir $scan_report_dir
 set report [open [file join $scan_report_dir scan_chains.txt] w]
@@ -237,6 +298,8 @@ puts $report "# parity 1: the flop's QN holds the complement of the bit that ent
 puts [format "scan_stitch: %5s %-7s %6s %10s %9s" chain domain length {wire um} crossings]
 puts "scan_stitch: wire is the Manhattan length from scan_in through the flops to scan_out"
 set total_length 0.0
+set port_wire 0.0
+set port_worst none
 foreach chain $chains {
   lassign $chain index domain order
   set length [llength $order]
@@ -261,6 +324,10 @@ foreach chain $chains {
       set box [$bterm getBBox]
       set pin [list $port [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
       set wire [expr {$wire + [scan_distance $pin $end]}]
+      if {[scan_distance $pin $end] > $port_wire} {
+        set port_wire [scan_distance $pin $end]
+        set port_worst $port
+      }
     }
   }
   set total_length [expr {$total_length + $wire}]
@@ -268,3 +335,4 @@ foreach chain $chains {
 }
 close $report
 puts [format "scan_stitch: %d chains, %.0f um of scan wire in all" [llength $chains] $total_length]
+puts [format "scan_stitch: longest port wire %.1f um (%s)" $port_wire $port_worst]

@@ -66,3 +66,7 @@ macro_mw = { fakeram7_128x64 = 1.5, fakeram7_256x34 = 1.2, fakeram7_64x28 = 0.5,
 [[goal]]
 figure = "bench_bits_per_kcycle"
 min = 2000
+
+[[goal]]
+figure = "die_area_um2"
+max = 21918
