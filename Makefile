@@ -235,8 +235,8 @@ include flow/views.mk
 include flow/own_checks.mk
 
 # SIGN-OFF
-# The GDS is built, the sign-off command runs in full, then the hand-off views and
-# the own checks on the final layout. Every step runs even when one before it
+# The GDS is built, the sign-off command runs in full, then the hand-off views, their
+# loading check and the own checks on the final layout. Every step runs even when one before it
 # fails, and the target fails if any did.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which later
 # runs are compared with.
@@ -247,5 +247,6 @@ signoff: $(FINAL).gds
 	@status=0; \
 	signoff run signoff/lakina_rcd.toml -D flow=$(B) -D layout=$(FINAL) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory -k views-check views-check-bad || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status

@@ -16,7 +16,7 @@ OWN_MODES         := func shift capture
 OWN_CORNERS       := SS TT FF
 OWN_CLOCK_TABLES  := $(foreach m,$(OWN_MODES),$(foreach c,$(OWN_CORNERS),$(OWN)/clock/$(m)_$(c).tsv))
 
-.PHONY: own-checks own-scan own-scan-bad own-occ own-occ-bad own-fourstate own-fourstate-bad \
+.PHONY: occ own-checks own-scan own-scan-bad own-occ own-occ-bad own-fourstate own-fourstate-bad \
         own-clock own-clock-bad own-vt own-vt-bad own-targets own-targets-bad FORCE
 FORCE:
 
@@ -31,6 +31,10 @@ own-scan-bad: $(OWN_LAYOUT_DB)
 	SCAN_BAD_DIR=$(OWN)/scan/bad tests/scan/run_bad_inputs.sh $(OWN_SCAN_NETLIST) $(OWN_SCAN_CHAINS)
 
 # CLOCK CONTROLLERS
+# The hand-off's controller simulation: 20 handoffs with one and with two pulses
+# on the final netlist, then the bad inputs that it must reject.
+occ: own-occ own-occ-bad
+
 own-occ: $(OWN_LAYOUT_DB)
 	OCC_DIR=$(OWN)/occ tests/occ/run.sh $(OWN_SCAN_NETLIST)
 

@@ -73,3 +73,75 @@ $(VIEWS)/$(DESIGN_TOP).gds: $(VIEWS_GDS)
 views: $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP)_pg.v $(VIEWS_MODELS) $(VIEWS_SDCS) \
        $(if $(filter 1,$(VIEWS_EXTRACT)),$(VIEWS_SPEF_FILES)) $(if $(VIEWS_GDS),$(VIEWS)/$(DESIGN_TOP).gds)
 	@ls -l $^
+
+# VIEW LOADING
+# Each view is loaded once, in a session of its own, in the tool an integrator
+# would use. A load fails on an error, on an object that a view names and the
+# netlist lacks, or when it does not reach its own PASS line.
+VIEWS_CHECK       ?= $(B)/views_check
+VIEWS_CHECK_LOADS ?= abstract gds $(foreach c,$(VIEWS_CORNERS),model_$(c)) netlist_logical netlist_power \
+                     $(foreach m,$(VIEWS_MODES),sdc_$(m)) $(foreach c,$(VIEWS_CORNERS),spef_$(c))
+VIEWS_COMPARE_CORNERS := $(LIB_CORNER) $(FAST_CORNER)
+VIEWS_CHECK_RUN = env FLOW_THREADS=1 VIEWS_DIR=$(VIEWS) VIEWS_CHECK_DIR=$(VIEWS_CHECK) VIEWS_DB=$(VIEWS_DB) \
+                  $(OPENROAD) -no_init -no_splash -threads 1 -exit
+
+.PHONY: views-check views-check-bad views-compare clock-table
+
+views_check_corner = $(or $(filter $(VIEWS_CORNERS),$(lastword $(subst _, ,$(1)))),$(LIB_CORNER))
+
+define views_check_load
+$(VIEWS_CHECK)/$(1).pass: FORCE
+	@mkdir -p $(VIEWS_CHECK)
+	@rm -f $$@
+	-@$(if $(filter gds,$(1)),$(PYTHON_EXE) flow/views_gds.py $(VIEWS) $(DESIGN_TOP) > $(VIEWS_CHECK)/$(1).log 2>&1,\
+	  VIEWS_CHECK_LOAD=$(1) STD_LIBS="$(call views_libs,$(call views_check_corner,$(1)),$(STD_LIBS))" \
+	  CLOCK_LIBS="$(call views_libs,$(call views_check_corner,$(1)),$(CLOCK_LIBS))" \
+	  $(VIEWS_CHECK_RUN) flow/views_check.tcl > $(VIEWS_CHECK)/$(1).log 2>&1)
+	@if grep -qE '^\[ERROR|^Error|not found' $(VIEWS_CHECK)/$(1).log || ! grep -q '^VIEWS CHECK $(1) PASS' $(VIEWS_CHECK)/$(1).log; then \
+	  grep -E '^\[ERROR|^Error|not found|^VIEWS CHECK' $(VIEWS_CHECK)/$(1).log | head -5; \
+	  echo "VIEWS CHECK $(1) FAIL (see $(VIEWS_CHECK)/$(1).log)"; exit 1; fi
+	@grep '^VIEWS CHECK $(1) PASS' $(VIEWS_CHECK)/$(1).log
+	@touch $$@
+endef
+$(foreach l,$(VIEWS_CHECK_LOADS) $(foreach c,$(VIEWS_COMPARE_CORNERS),flat_$(c)),$(eval $(call views_check_load,$(l))))
+
+views-check: $(foreach l,$(VIEWS_CHECK_LOADS),$(VIEWS_CHECK)/$(l).pass)
+	@echo "VIEWS CHECK PASS: $(words $(VIEWS_CHECK_LOADS)) loads of $(VIEWS)"
+
+# A missing view, a mode SDC that names a missing port and a SPEF without the
+# parasitics of its first net must each fail their load.
+VIEWS_CHECK_BAD := $(VIEWS_CHECK)/bad
+views-check-bad:
+	@rm -rf $(VIEWS_CHECK_BAD) && mkdir -p $(VIEWS_CHECK_BAD)/views/sdc $(VIEWS_CHECK_BAD)/views/spef
+	@for view in $(DESIGN_TOP).lef $(DESIGN_TOP).v $(DESIGN_TOP)_SS.lib; do \
+	  ln -s $(abspath $(VIEWS))/$$view $(VIEWS_CHECK_BAD)/views/$$view; done
+	@cp $(VIEWS)/sdc/func.sdc $(VIEWS_CHECK_BAD)/views/sdc/func.sdc
+	@echo 'set_input_delay 100 -clock [get_clocks {rclk}] [get_ports {rs_missing}]' >> $(VIEWS_CHECK_BAD)/views/sdc/func.sdc
+	@awk '/^\*D_NET/ { net++ } net != 1 { print }' $(VIEWS)/spef/$(LIB_CORNER).spef > $(VIEWS_CHECK_BAD)/views/spef/$(LIB_CORNER).spef
+	@status=0; \
+	for load in sdc_func model_FF spef_$(LIB_CORNER); do \
+	  if $(MAKE) --no-print-directory VIEWS=$(VIEWS_CHECK_BAD)/views VIEWS_CHECK=$(VIEWS_CHECK_BAD)/check \
+	      $(VIEWS_CHECK_BAD)/check/$$load.pass > $(VIEWS_CHECK_BAD)/$$load.log 2>&1; then \
+	    echo "VIEWS CHECK BAD INPUT FAIL: $$load accepted"; status=1; \
+	  else grep -hE "not found|missing|no parasitics" $(VIEWS_CHECK_BAD)/$$load.log | head -1; fi; \
+	done; \
+	grep -q "rs_missing' not found" $(VIEWS_CHECK_BAD)/sdc_func.log || { echo "VIEWS CHECK BAD INPUT FAIL: port not named"; status=1; }; \
+	grep -q "$(DESIGN_TOP)_FF.lib is missing" $(VIEWS_CHECK_BAD)/model_FF.log || { echo "VIEWS CHECK BAD INPUT FAIL: view not named"; status=1; }; \
+	grep -q "drivers with loads and no parasitics" $(VIEWS_CHECK_BAD)/spef_$(LIB_CORNER).log || { echo "VIEWS CHECK BAD INPUT FAIL: net not named"; status=1; }; \
+	if [ $$status -eq 0 ]; then echo "VIEWS CHECK BAD INPUT PASS: missing port, missing view and missing net rejected"; fi; \
+	exit $$status
+
+# MODEL AGAINST FLAT TIMING
+# The port arcs of the slow and fast models against flat timing of the layout on
+# the same extraction, one corner per session.
+views-compare: $(foreach c,$(VIEWS_COMPARE_CORNERS),$(VIEWS_CHECK)/model_$(c).pass $(VIEWS_CHECK)/flat_$(c).pass)
+	@python3 scripts/model_compare.py $(VIEWS_CHECK) --corners $(VIEWS_COMPARE_CORNERS) > $(VIEWS_CHECK)/compare.txt; \
+	status=$$?; cat $(VIEWS_CHECK)/compare.txt; exit $$status
+
+# CLOCK TABLE
+# The table that the integration notes include, from the own clock check's tables
+# of the run that RUN names (make clock-table RUN=flow5).
+CLOCK_TABLE ?= doc/clock_table.rst
+clock-table:
+	@test -n "$(RUN)" || { echo "clock-table: name the run whose tables are read, as in RUN=flow5"; exit 1; }
+	python3 scripts/clock_table.py $(OWN)/clock --run $(RUN) --out $(CLOCK_TABLE)

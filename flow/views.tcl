@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/views_sdc.tcl
 set odb $::env(VIEWS_DB)
 set out $::env(VIEWS_DIR)
 set step $::env(VIEWS_STEP)
@@ -75,26 +76,7 @@ if {$step eq "model"} {
   load_db $odb
   set parasitics [read_parasitics]
 
-  # A driving cell on a clock port would put its delay into every arc of the
-  # model, and the integrator times the real driver outside.
-  set clock_ports $::env(VIEWS_CLOCK_PORTS)
-  rename set_driving_cell sdc_set_driving_cell
-  proc set_driving_cell {args} {
-    set objects [lindex $args end]
-    set kept {}
-    foreach object $objects {
-      if {[get_full_name $object] ni $::clock_ports} {
-        lappend kept $object
-      }
-    }
-    if {[llength $kept]} {
-      uplevel 1 [list sdc_set_driving_cell {*}[lrange $args 0 end-1] $kept]
-    }
-  }
-  set ::clock_tree_built 1
-  read_sdc $::env(VIEWS_MODEL_SDC)
-  rename set_driving_cell {}
-  rename sdc_set_driving_cell set_driving_cell
+  read_model_sdc $::env(VIEWS_MODEL_SDC) $::env(VIEWS_CLOCK_PORTS)
   set_propagated_clock [all_clocks]
 
   write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib

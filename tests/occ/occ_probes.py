@@ -10,6 +10,7 @@ CONTROLLERS = ("u_occ_rclk", "u_occ_cclk")
 OUTPUT_PINS = ("Y", "GCLK", "Q", "QN")
 MUX_CELL = ".u_mux.u_ao"
 MUX_OUTPUT = "Y"
+PULSE_GATE = ".u_pulse_gate.u_icg"
 
 
 def plain(name):
@@ -61,11 +62,28 @@ def cut_wait_counter(text, cells, prefix):
     return text, len(tied)
 
 
+def latchless_pulse_gate(text, cells, prefix):
+    """Replace the controller's pulse gate by a plain AND of clock and enable, so
+    the enable, which the pulse flop moves just after a clock edge, clips the
+    pulses."""
+    for cell, name, pins, match in cells:
+        if name != prefix + PULSE_GATE or not cell.startswith("ICG"):
+            continue
+        body = match.group(0)
+        nets = {pin: re.search(r"\.%s\(([^()]*)\)" % pin, body).group(1).rstrip() for pin in ("CLK", "ENA", "GCLK")}
+        text = text[:match.start()] + text[match.end():]
+        line = f"  assign {nets['GCLK']} = {nets['CLK']} & {nets['ENA']} ;\n"
+        return re.sub(r"^endmodule", lambda end: line + end.group(0), text, count=1, flags=re.M)
+    raise SystemExit(f"occ_probes: no pulse gate {prefix}{PULSE_GATE}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("probes", help="include file for the bench")
     parser.add_argument("--cut-wait", metavar="NETLIST", help="write a copy with both wait counters cut")
+    parser.add_argument("--latchless-gate", metavar="NETLIST",
+                        help="write a copy with both pulse gates replaced by an AND")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
@@ -87,6 +105,14 @@ def main():
             text, count = cut_wait_counter(text, list(instances(text)), prefix)
             print(f"occ_probes: {prefix} wait counter cut at {count} flops")
         with open(args.cut_wait, "w") as out:
+            out.write(text)
+
+    if args.latchless_gate:
+        text = open(args.netlist).read()
+        for prefix in CONTROLLERS:
+            text = latchless_pulse_gate(text, list(instances(text)), prefix)
+            print(f"occ_probes: {prefix} pulse gate replaced by an AND")
+        with open(args.latchless_gate, "w") as out:
             out.write(text)
     return 0
 
