@@ -98,7 +98,7 @@
       "+test=reset_cclk",
       "+test=reset_reg",
       "+test=reset_all +seed=7",
-      "+test=reset_all +seed=23"
+      "+test=reset_all +seed=23 +verilator+rand+reset+2 +verilator+seed+23"
     ]
   },
   "spec": "doc/plan.rst",

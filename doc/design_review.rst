@@ -41,14 +41,23 @@ Findings
        moving-sum history keeps its power-up value.
      - serious
      - Every gate's enable includes the synchronous reset.
-     - four-state Icarus run; gate-level bench runs from random starts
+     - bench ``reset_all``, both seeds, the second from a random start: it fails with the
+       reset term taken out of the history, configuration or target-table gate. No
+       top-level run fails without the term in the metric gates, because the erased
+       beats after every reset make all metrics equal. The detector unit bench's
+       ``bad-reset`` run catches that one. The four-state run cannot see the history
+       gate, since Icarus takes the unknown enable at power-up as clock edges.
    * - R4
      - After ``rrst_n`` the realignment read pointer trails a write pointer of 0, so a
        sync written before the reset comes out first: a phantom sector.
      - serious
      - First D output beats zero and erased; syncs no longer stored in the buffer at all
        (see A1).
-     - bench ``reset_rclk``, ``delays``
+     - bench ``reset_rclk``: no byte comes out of the sector cut by the reset or of the
+       sync presented in the first cycle after it, and the sectors that follow match the
+       model. No run fails with the zeroing of the first D beats taken out. The replayed
+       words carry no sync, so they cannot open a sector, and they changed no delivered
+       byte.
    * - R5
      - With rclk stopped and its ack flop at 1, the first write after ``regrst_n``
        completes at once and never reaches the register file.

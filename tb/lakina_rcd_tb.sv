@@ -921,6 +921,26 @@ module lakina_rcd_tb;
     check_status(seg_status[13:8], mask);
   endtask
 
+  // Every register and target entry, most of them behind clock gates.
+  task automatic expect_reset_values(input string what);
+    string text;
+    text = $sformatf("%s: reset value", what);
+    reg_expect(CTRL, 32'h0, text);
+    reg_expect(SECTOR_BYTES, 32'd512, text);
+    reg_expect(TA_WINDOW, 32'd32, text);
+    reg_expect(TA_EXTEND, 32'h0010_0010, text);
+    reg_expect(TA_THRESH, 32'h0400_0800, text);
+    reg_expect(GAP_LIMIT, 32'd256, text);
+    reg_expect(DELAY, 32'd50, text);
+    reg_expect(STATUS, 32'h0, text);
+    reg_expect(DROP_COUNT, 32'h0, text);
+    reg_expect(ID, ID_VALUE, $sformatf("%s: ID", what));
+    for (int n = 0; n < 32; n++)
+      reg_expect(NORMAL_TGT + n, 32'h0, $sformatf("%s: reset value of NORMAL_TARGET[%0d]", what, n));
+    for (int n = 0; n < TA_ENTRIES; n++)
+      reg_expect(TA_TGT + n, 32'h0, $sformatf("%s: reset value of TA_TARGET[%0d]", what, n));
+  endtask
+
   // RUNS
   task automatic run_workload();
     realtime start;
@@ -1293,21 +1313,7 @@ module lakina_rcd_tb;
     logic [11:0] unmapped [0:21];
     logic [8:0]  ideal;
 
-    // reset values
-    reg_expect(CTRL, 32'h0, "reset value");
-    reg_expect(SECTOR_BYTES, 32'd512, "reset value");
-    reg_expect(TA_WINDOW, 32'd32, "reset value");
-    reg_expect(TA_EXTEND, 32'h0010_0010, "reset value");
-    reg_expect(TA_THRESH, 32'h0400_0800, "reset value");
-    reg_expect(GAP_LIMIT, 32'd256, "reset value");
-    reg_expect(DELAY, 32'd50, "reset value");
-    reg_expect(STATUS, 32'h0, "reset value");
-    reg_expect(DROP_COUNT, 32'h0, "reset value");
-    reg_expect(ID, ID_VALUE, "ID");
-    for (int n = 0; n < 32; n++)
-      reg_expect(NORMAL_TGT + n, 32'h0, "reset value of NORMAL_TARGET");
-    for (int n = 0; n < TA_ENTRIES; n++)
-      reg_expect(TA_TGT + n, 32'h0, "reset value of TA_TARGET");
+    expect_reset_values("regs");
 
     // unmapped addresses read 0, also after writes
     unmapped = '{12'h007, 12'h00A, 12'h00B, 12'h00C, 12'h00D, 12'h00E, 12'h010, 12'h011,
@@ -1717,11 +1723,46 @@ module lakina_rcd_tb;
     finish_segment();
   endtask
 
+  // The case writes neither the window nor the extension, so no restart clears the
+  // moving-sum history after a reset. Its thresholds sit one above the largest window sum
+  // of its data, so a history that a reset missed marks beats outside the shift region.
   task automatic run_reset_all();
     logic [31:0] value;
     int unsigned r;
     real wait_ns;
     bit done;
+
+    // power-on reset with rs_valid low
+    expect_reset_values("reset_all power-on");
+    load_segment(0);
+    set_policy(0, 0, 0, 1, 0, 1);
+    ready_mode = 1;
+    ready_pct = 90;
+    apply_regs(1);
+
+    // The marker pauses the samples inside an open sector just after the shift region,
+    // where no drain beat follows, so the history gate stays closed through the resets.
+    start_play(32'b1);
+    wait_marker(1);
+    repeat (8)
+      @(negedge rclk);
+    assert_resets(1, 1, 1);
+    close_cut_segment(0);
+    play_on = 0;
+    #8.0;
+    rrst_n = 1'b1;
+    crst_n = 1'b1;
+    #16.0;
+    regrst_n = 1'b1;
+    reg_abort = 0;
+    reg_free_time = 0;
+    expect_reset_values("reset_all in a paused sector");
+
+    load_segment(0);
+    set_policy(0, 0, 0, 0, 0, 0);
+    apply_regs(1);
+    start_play(0);
+    finish_segment();
 
     for (int round = 0; round < 3; round++) begin
       // random configuration and traffic
@@ -1771,6 +1812,7 @@ module lakina_rcd_tb;
       $display("%0.1f ns reset_all: all resets together after %0.0f ns of random traffic", $realtime, wait_ns);
 
       // normal traffic after it
+      expect_reset_values($sformatf("reset_all round %0d", round));
       load_stim(0);
       ready_mode = 1;
       ready_pct = 90;

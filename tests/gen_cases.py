@@ -134,9 +134,11 @@ def thresholds(window, on=40, off=20):
     return {"window": window, "t_on": on * min(window, m.WINDOW_MAX), "t_off": off * min(window, m.WINDOW_MAX)}
 
 
-def writes(cfg, targets=True, ta_targets=True, ctrl=True):
-    out = [(0x001, cfg.sector_bytes), (0x002, cfg.window), (0x003, cfg.pre | cfg.post << 16),
-           (0x004, cfg.t_on | cfg.t_off << 16), (0x005, cfg.gap_limit)]
+def writes(cfg, targets=True, ta_targets=True, ctrl=True, window=True):
+    out = [(0x001, cfg.sector_bytes)]
+    if window:
+        out += [(0x002, cfg.window), (0x003, cfg.pre | cfg.post << 16)]
+    out += [(0x004, cfg.t_on | cfg.t_off << 16), (0x005, cfg.gap_limit)]
     if targets:
         out += [(0x100 + n, g & 0x1FF) for n, g in enumerate(cfg.normal_target)]
     if ta_targets:
@@ -382,11 +384,28 @@ def reset_reg(rng):
 
 
 def reset_all(rng):
-    cfg = config(sector_bytes=64, **thresholds(32))
-    stim = Stimulus(PR4, SCALE, 3.0, rng)
-    for n in range(4):
-        stim.real(256, sync=True, offset=shift(256, 100, 70, 30.0) if n == 2 else 0.0)
-    return [Segment(cfg, stim, writes(cfg))]
+    # Window and extension keep their reset values, so no restart clears the history after
+    # a reset. Noiseless window sums reach exactly +-(t_on - 1), so a history left with a
+    # nonzero sum marks beats outside the shift region. The bench resets at the marker.
+    cfg = config(sector_bytes=64)
+    stim = Stimulus(PR4, SCALE, 0.0, rng)
+    stim.real(256, sync=True)
+    stim.real(120, sync=True, offset=shift(120, 100, 8, 30.0))
+    stim.marker()
+    stim.real(136)
+    stim.real(256, sync=True)
+    stim.finish()
+    pairs = np.array([s0 + s1 for _, _, s0, s1, _ in stim.cycles])
+    sums = np.convolve(pairs, np.ones(cfg.window, dtype=np.int64))[:len(pairs)]
+    quiet = np.r_[sums[:256], sums[256 + 100 + 8 + cfg.window:]]
+    cfg.t_on = cfg.t_off = int(np.abs(quiet).max()) + 1
+    assert quiet.max() == cfg.t_on - 1 and quiet.min() == 1 - cfg.t_on
+    pause = 256 + 120
+    assert min(abs(pairs[pause - n:pause].sum()) for n in range(cfg.window - 2, cfg.window + 3)) > cfg.t_on
+    segment = Segment(cfg, stim, writes(cfg, window=False))
+    marked = [sector for sector in segment.result.sectors if any(b[1] for b in sector)]
+    assert len(marked) == 1 and marked[0] is segment.result.sectors[1], "marks outside the shift region"
+    return [segment]
 
 
 RUNS = {"workload": workload, "gaps": gaps, "early_sync": early_sync, "overflow": overflow,
