@@ -173,12 +173,26 @@ $(B)/6_signoff/done: $(B)/6_final.gds
 	  test -s $(ECO_SPEF_DIR)/$$corner.spef || { echo "no $$corner extraction in $(ECO_SPEF_DIR)"; exit 1; }; done
 	touch $@
 
-$(B)/7_eco.stamp: FORCE $(B)/6_final.odb $(B)/6_signoff/done flow/eco.tcl $(LOAD_TCL) $(SDC_FILES)
+$(B)/7_eco.stamp: FORCE $(B)/6_final.odb $(B)/6_signoff/done flow/eco.tcl flow/eco_route.tcl $(LOAD_TCL) $(SDC_FILES)
 	$(call write_stamp,$(B)/6_final.odb $(ECO_SPEF_DIR)/$(LIB_CORNER).spef $(ECO_SPEF_DIR)/$(FAST_CORNER).spef \
-	  flow/eco.tcl $(LOAD_TCL) $(SDC_FILES),$(ECO_VARS))
+	  flow/eco.tcl flow/eco_route.tcl $(LOAD_TCL) $(SDC_FILES),$(ECO_VARS))
 
-$(B)/7_eco.odb: $(B)/7_eco.stamp
+$(B)/7_eco_grt.odb: $(B)/7_eco.stamp
 	/usr/bin/time -f "eco %e s %M kB" $(OR_RUN) -log $(B)/7_eco.log flow/eco.tcl
+
+# Each route attempt is a session of its own, so that its log is complete when the
+# router stops. An attempt stopped by DRT-1231 hands its pins to the next, which
+# clears their nets too. After three such stops the stage fails with the pins named.
+$(B)/7_eco.odb: $(B)/7_eco_grt.odb
+	rm -f $(B)/7_eco_route*.log
+	@for attempt in 1 2 3; do \
+	  ECO_ATTEMPT=$$attempt /usr/bin/time -f "eco route $$attempt %e s %M kB" \
+	    $(OR_RUN) -log $(B)/7_eco_route$$attempt.log flow/eco_route.tcl && exit 0; \
+	  grep -q 'ERROR DRT-1231' $(B)/7_eco_route$$attempt.log || exit 1; \
+	done; \
+	echo "ECO route stopped three times on pins without access points:"; \
+	sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/  \1/p' $(B)/7_eco_route*.log; \
+	exit 1
 
 eco: $(B)/7_eco.gds
 

@@ -46,9 +46,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO [llength $changed] new or resized cells, [llength $locked] locked"
-# New cells keep a site clear on each side. Abutted to an unchanged flop, a new
-# buffer left its SE pin with no access point in flow5's ECO (DRT-1231 on
-# u_vd_ta.u_traceback.bank_q[124]_reg), whatever wires were cleared around it.
+# New cells keep a site clear on each side
 set new_cells {}
 foreach inst $changed {
   if {![info exists master_of([$inst getName])]} { lappend new_cells [$inst getName] }
@@ -63,11 +61,8 @@ foreach inst $locked {
 }
 
 # The wires of every net on a new or resized cell are routed again, and those of
-# the cells within 2 um and two rows of them: a new cell can take the access of a
-# neighbour's pin, and the router then stops on that pin (DRT-1231) while its old
-# wire stands. With no neighbours cleared that stopped flow3's ECO route (SE pin of
-# u_vd_normal.u_bmu.q_mag1[55]_reg), and with 0.5 um and one row flow5's (SE pin of
-# u_vd_ta.u_traceback.bank_q[124]_reg).
+# the cells within 2 um and two rows of them, since a new cell can take the access
+# of a neighbour's pin.
 proc clear_wires {insts} {
   set cleared 0
   foreach inst $insts {
@@ -114,47 +109,37 @@ foreach inst $changed {
 foreach name [array names around_set] { lappend around $around_set($name) }
 set rerouted [clear_wires [concat $changed $around]]
 puts "ECO $rerouted nets to route again, on [llength $changed] changed cells and the [llength $around] cells beside them"
-global_route -end_incremental -congestion_report_file $build/7_eco_congestion.rpt
 
-# ROUTE
-# Should the router still stop on a pin without access, that pin's net is cleared
-# too and the route runs again, at most three times.
-set_thread_count $::env(ROUTE_THREADS)
-set log_file $build/7_eco.log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build/7_eco_drc.rpt -verbose 1} message]} { break }
-  if {$attempt >= 3 || ![string match *DRT-1231* $message] || ![file exists $log_file]} {
-    error "ECO detailed route stopped: $message"
-  }
-  set channel [open $log_file]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
-  close $channel
-  set stuck {}
-  foreach {match pin} $pins {
-    # The log names the pin as the database stores it, brackets escaped.
-    set slash [string last / $pin]
-    foreach name [list [string range $pin 0 [expr {$slash - 1}]] \
-                       [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]] {
-      set inst [$block findInst $name]
-      if {$inst ne "NULL"} {
-        lappend stuck $inst
-        break
-      }
+# Wires cut at a routing tile edge are cleared too. The first route leaves a few
+# segments split at a tile edge, each piece ending there with no extension. Where
+# that end lies on a pin and every access point of the pin lies beyond the edge,
+# the first pass of the ECO route gives the pin to the tile without its access
+# points and stops (DRT-1231), although the net is untouched. In flow5 that was
+# net7777 at x = 99.75 um on the SE pin of u_vd_ta.u_traceback.bank_q[124]_reg.
+set grid [$block getGCellGrid]
+foreach x [$grid getGridX] { set edge_x($x) 1 }
+foreach y [$grid getGridY] { set edge_y($y) 1 }
+set decoder [odb::dbWireDecoder]
+set cut_nets {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { continue }
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode != $::odb::dbWireDecoder_POINT_EXT} { continue }
+    lassign [$decoder getPoint_ext] x y extension
+    if {$extension == 0 && ([info exists edge_x($x)] || [info exists edge_y($y)])} {
+      lappend cut_nets $net
+      break
     }
   }
-  if {$stuck eq ""} { error "ECO detailed route stopped on a pin that the log does not name: $message" }
-  puts "ECO route attempt $attempt stopped on [llength $stuck] pins without access: cleared [clear_wires $stuck] nets"
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-check_antennas -report_file $build/7_eco_antenna.rpt
+foreach net $cut_nets {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "ECO [llength $cut_nets] nets with wires cut at a tile edge cleared: [lmap net $cut_nets {$net getName}]"
 
-write_db $build/7_eco.odb
-write_def $build/7_eco.def
-write_verilog $build/7_eco.v
-write_sdc -no_timestamp $build/7_eco.sdc
+global_route -end_incremental -congestion_report_file $build/7_eco_congestion.rpt
 
-puts "ECO after (placement parasitics on the changed nets)"
-estimate_parasitics -global_routing
-report_corner_slack
+# The detailed route runs in sessions of its own on this database
+write_db $build/7_eco_grt.odb
