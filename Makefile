@@ -10,10 +10,10 @@ PYTHON_EXE ?= python3
 export PYTHON_EXE
 export QT_QPA_PLATFORM := offscreen
 B := $(BUILD_DIR)
-# The layout that sign-off, the views and the own checks judge: the routed and
-# filled one, or the ECO's (FINAL=build/flow/7_eco). The ECO stays out of the
-# default while its route can stop on a pin without access (DRT-1231 on flow5).
-FINAL ?= $(B)/6_final
+# The layout that sign-off, the views and the own checks judge: by default the
+# ECO's, a repair of the routed and filled layout on sign-off's own extraction
+# (FINAL=build/flow/6_final judges the layout before it).
+FINAL ?= $(B)/7_eco
 OR_RUN = $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 .PHONY: synth synth-units floorplan pdn place cts repair route final eco picture gds-picture reports ci-place clean-flow or-run FORCE
@@ -162,8 +162,8 @@ final: $(B)/6_final.gds
 
 # ECO ON THE ROUTED LAYOUT
 # The sign-off command extracts the routed layout, and the repair reads that
-# extraction, so it sees the slack that sign-off sees. make signoff FINAL=$(B)/7_eco
-# then judges the repaired layout.
+# extraction, so it sees the slack that sign-off sees. make signoff judges the
+# repaired layout.
 export ECO_SPEF_DIR := $(B)/6_signoff/parasitics
 
 $(B)/6_signoff/done: $(B)/6_final.gds

@@ -13,6 +13,16 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 read_spef -corner slow $::env(ECO_SPEF_DIR)/$::env(LIB_CORNER).spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/$::env(FAST_CORNER).spef
 
+# REGISTER-DOMAIN SCAN INPUT IN CAPTURE
+# In capture the register domain runs on sclk alone, and sign-off times its chain's
+# scan_in[31] from that domain's own mean clock arrival (about 77 ps at FF), where the
+# flow SDC counts every scan input from sclk's mean over the whole block. With the pin
+# below its chain's head, run flow6 missed that hold by 15 ps at FF in capture only.
+# The port's hold here counts from a register of that domain, as in capture.
+set register_reference [lindex [at_mean_arrival regclk] 3]
+set_input_delay -clock sclk -reference_pin $register_reference -min 0 [get_ports {scan_in[31]}]
+puts "ECO scan_in\[31\] hold counted from [get_full_name $register_reference]"
+
 puts "ECO before"
 report_corner_slack
 report_tns -digits 1

@@ -3,7 +3,7 @@ design = "design.json"
 
 [vars]
 flow = "build/flow"
-layout = "$flow/6_final"
+layout = "$flow/7_eco"
 
 [files]
 synth = "$flow/1_synth.v"
