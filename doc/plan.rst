@@ -447,6 +447,15 @@ Insertion is read at the slow corner as the late arrival at each flop and SRAM c
 pin, with the 5% late derate, less the arrival at the clock pin. The difference leaves
 out the SDC's driving cell, which belongs to the clock's source outside the block.
 
+Each controller's own flops sit on the raw clock ahead of the controller. The tree
+builder lines them up with their domain by a delay chain, and the tree stage then
+takes buffers off that chain until the flops are within half a buffer of the domain's
+mean arrival. The routed figures per clock, mode and corner are in the table below;
+every figure that includes an SRAM clock pin is an estimate on the typical-only SRAM
+view.
+
+.. include:: clock_table.rst
+
 SRAM clock pins are sinks of the register tree, each on a leaf driver sized for its
 25 fF pin, and count in skew, insertion and slew. Clock gates are few and coarse: the
 target tables, the moving-sum history, the path metrics and the configuration registers.
@@ -470,4 +479,6 @@ Scan
 chains are within 10% of each other in length. Reset synchronizers and controller state
 stay out of the chains. Scan is inserted by the project's own odb script: flops are
 swapped to scan flops after floorplan and stitched by location after global placement.
-ASAP7 scan flops have only QN, so the chains invert.
+ASAP7 scan flops have only QN, so the chains invert. After the stitch, each chain's ``scan_in`` and
+``scan_out`` pins move onto the south edge below the chain's first and last flop, so
+no port net crosses the die.

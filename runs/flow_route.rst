@@ -86,3 +86,40 @@ estimate: ``u_events.detector_beat_q[8]_reg/SI`` (331.9 ps) and
 port buffer of a ``scan_in`` pin near x = 25 um on the south edge to the first flop of
 its chain near x = 165 um, 140 um away; repair left both. Detailed routing ran 15,871,
 1,880, 1,199, 44, 5, 5, then 0 markers in 60.7 minutes.
+
+flow6: flow margins, scan ports below their chains, the cclk controller chain
+------------------------------------------------------------------------------
+
+``flow6`` is ``make final`` on a clean clone of commit f0825b9, which adds to ``flow5``
+the changes of runs/flow_margins.rst: a setup margin of 15 ps with SLVT allowed in
+setup repair, 8 ps more hold at the SRAM clock pins and a second hold pass after
+global route, the scan pins moved below their chains' ends, and the cclk controller's
+delay chain trimmed to its domain. The clone then took the later commits (hand-off
+targets, bench, ECO stage; no stage input) before ``make signoff``. The stages to GDS
+took 81.9 minutes with an ECO route of ``flow5`` and the mutant runs sharing the
+machine.
+
+====================================  ==========================  ==========================
+figure                                flow5                       flow6
+====================================  ==========================  ==========================
+scan wire (pin to pin, Manhattan)     13,962 um                   10,088 um
+longest scan port wire                151.5 um (``scan_in[29]``)  27.6 um (``scan_out[21]``)
+cclk chain buffers taken off          none                        4 of 9
+setup endpoints repaired after tree   62 (margin 0)               113 (margin 15 ps)
+hold buffers after the tree           1,235                       1,536
+global route overflow                 0 (19.1% of resources)      0 (18.75%)
+setup before repair at global route   -61.6 ps                    -50.5 ps
+setup at global route after repair    -0.3 ps                     +15.3 ps (rclk), +16.4 ps
+hold at global route after repair     +8.1 ps                     +8.0 ps; SRAM pins +8.1 ps
+                                                                  over their 16 ps
+second hold pass                      (none)                      no violation found
+design area at global route           11,153 um2                  11,174 um2 (53%)
+detailed route markers                15,871, 1,880, 1,199, 44,   10,387, 1,508, 1,013, 17,
+                                      5, 5, 0                     2, 2, 0
+detailed route time                   60.7 min                    58.8 min (18.5 GB)
+====================================  ==========================  ==========================
+
+The setup repair at global route changed 156 cells (150 of them to a faster flavour)
+and added 97 buffers; the slew repair added 117 buffers on 56 nets. The flow's own
+estimate showed no slew violator after repair. Sign-off's figures are in
+runs/signoff.rst (``signoff-flow6``).

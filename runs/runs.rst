@@ -169,3 +169,30 @@ the tree they use ideal clocks. Each name has a record beside this file.
      - DRT-1231 on the SE pin of ``u_vd_ta.u_traceback.bank_q[124]_reg``, each time
      - 48 changed cells (12 slew buffers, 14 flavour swaps, 21 hold buffers)
      - clearing wires around the changes and padding new cells did not help; cause open
+   * - flow5-eco (fourth attempt)
+     - ECO stage on flow5 with tile-edge wires cleared: routed, filled, GDS
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0 router markers, 0 antenna violations (sign-off not run)
+     - 20 changed cells, 19 cut nets cleared
+     - DRT-1231 cause found and fixed; record in runs/flow5_eco.rst
+   * - flow6
+     - ``make final`` from a clean clone (flow margins, scan pins, cclk chain)
+     - +15.3 at global route after repair (margin 15)
+     - +51.4
+     - +8.0 at FF after repair; SRAM pins +8.1 over 16 ps
+     - 0
+     - 0 router markers
+     - 11,174 um2 design area at global route
+     - the pre-route fixes of runs/flow_margins.rst; record in runs/flow_route.rst
+   * - signoff-flow6
+     - full sign-off run on flow6's 6_final (inside ``make signoff``)
+     - +23.5 (setup met in every mode and corner)
+     - met
+     - -15.0 at FF in capture on ``scan_in[31]``; no slew miss
+     - 0
+     - 0 router markers, 0 DRC in 50 windows
+     - 7,011.9
+     - slew and SRAM hold closed, cclk skew 14.8 ps; the capture-mode scan input goes to the ECO

@@ -165,3 +165,35 @@ The run was repeated on the same layout against the new pending list, with
 ``--record`` (commit 17c6467, ``-j 10``, 816 s): SIGNOFF OPEN, 25 checks passed, slack
 and electrical open on their rows with the figures above. runs/signoff.csv holds its
 figures.
+
+The cause was found later, and it was not a scan-enable net: the stuck net was never
+cleared, and the router stopped on a retained wire that ends without extension on a
+routing tile edge over the pin (runs/flow5_eco.rst). With those wires cleared too, the
+stage routed flow5 clean on its first attempt.
+
+signoff-flow6: the flow margins and the scan pins, before the ECO
+=================================================================
+
+``make signoff SIGNOFF_ARGS=--record`` on ``flow6`` with the layout before the ECO
+(``-D layout=build/flow/6_final -j 8``; clone at commit a9604e4, whose stage inputs
+equal f0825b9's), 1,018 s for the sign-off command. Verdict SIGNOFF FAIL: 26 checks
+passed, electrical failed only on its pending row (nothing over the limit any more),
+and slack was open.
+
+=========  =========================================================================
+check      result
+=========  =========================================================================
+slack      setup met in every mode and corner, worst +23.5 ps; hold met everywhere
+           but one endpoint in capture: ``scan_in[31]`` to
+           ``u_regs.u_port.addr_q[1]_reg/SI``, -9.6 ps at SS, -13.8 ps at TT and
+           -15.0 ps at FF (runs/flow_margins.rst gives the cause).
+electrical no pin over the 0.32 ns slew limit.
+ir         1.56% on VDD (10.9 mV), 1.24% on VSS (8.7 mV).
+routing    0 router markers.
+drc        0 markers in 50 windows.
+=========  =========================================================================
+
+Power 79.0 mW, cell area 7,011.9 um2, 273,185 um of wire. The views and their loading
+check passed (13 loads, and the three bad inputs rejected). The own checks on this
+layout gave cclk skew 14.8 ps and rclk skew 43.0 ps in func at SS (73.8 and 42.4 ps on
+flow5), and scan shift, both controllers' handoffs and the four-state run passed.
