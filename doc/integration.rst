@@ -3,12 +3,10 @@ Integration notes
 
 Lakina-RCD is one flat hard block, ``lakina_rcd``, that sits between the equalizer and
 the sector decoder. These notes give the chip integrator what the block needs at its
-edge. Figures come from the routed layout of run ``flow5`` (the frozen RTL of commit
-e549414 with the flow of commit a94e93a) and from the sign-off run inside its
-``make signoff`` (``signoff-flow5``), both recorded in runs/. The block is not signed
-off yet. In ``signoff-flow5`` one rclk endpoint misses setup by 1.9 ps at SS, one SRAM
-write enable misses hold by 0.43 ps at FF, and two scan inputs exceed the 320 ps slew
-limit. The README lists these open items.
+edge. Figures come from the final layout of run ``flow6`` (the frozen RTL of commit
+e549414, routed and then repaired by the ECO stage, ``build/flow/7_eco``) and from the
+sign-off run inside its ``make signoff`` (``signoff-flow6-eco``), both recorded in
+runs/. That run gave SIGNOFF PASS in func, shift and capture at SS, TT and FF.
 
 Outline and pins
 ----------------
@@ -28,12 +26,15 @@ bytes       ``cclk``, ``crst_n``, ``cb_*``                      east   M4     y 
 register    ``regclk``, ``regrst_n``, ``reg_*``                 south  M7     x = 120.8 to 156.6 um
 test        ``sclk``, ``scan_en``, ``test_mode``,               south  M7     x = 93.5 to 95.2 um
             ``test_rclk_pulses``, ``test_cclk_pulses``
-scan        ``scan_in[31:0]``                                   south  M5     x = 13.3 to 26.7 um
-scan        ``scan_out[31:0]``                                  south  M5     x = 66.4 to 79.8 um
+scan        ``scan_in[31:0]``                                   south  M5     x = 14.0 to 175.3 um
+scan        ``scan_out[31:0]``                                  south  M5     x = 14.9 to 178.8 um
 supplies    ``VDD``, ``VSS``                                    top    M9     17 straps each
 ==========  ==================================================  =====  =====  ======================
 
-The port list and the protocols are in :doc:`interface`.
+Each chain's ``scan_in`` and ``scan_out`` pin sits below the chain's first and last
+flop, so the scan pins are spread along the south edge rather than in bus order; their
+positions are in the abstract. The port list and the protocols are in
+:doc:`interface`.
 
 Timing at the boundary
 ----------------------
@@ -53,18 +54,19 @@ test           sclk      5 ns          5 ns           shift, capture
 =============  ========  ============  =============  =============
 
 Each port is assumed to be driven by ``BUFx4_ASAP7_75t_R`` and loaded by 4 fF. Resets
-are asynchronous and bounded by ``set_max_delay`` in the SDC. In ``signoff-flow5`` the
-mean arrivals in func were:
+are asynchronous and bounded by ``set_max_delay`` in the SDC. On the final layout of
+``flow6`` the mean arrivals in func were (runs/mean_arrival.tcl on the views' SPEF):
 
 =======  ======  ======  ======
 clock    SS      TT      FF
 =======  ======  ======  ======
-rclk     258 ps  204 ps  176 ps
-cclk     152 ps  118 ps  102 ps
+rclk     257 ps  203 ps  176 ps
+cclk     148 ps  116 ps  99 ps
 regclk   75 ps   57 ps   47 ps
 =======  ======  ======  ======
 
-In capture the rclk and cclk arrivals are 278 and 208 ps at SS. These figures include
+In capture the rclk and cclk arrivals are 276 and 201 ps at SS, and sclk reaches the
+register domain at 129 ps. These figures include
 the SDC's driving cell on the clock port, about 12 ps at SS. The mode SDCs of the views
 carry the budgets already resolved against these arrivals.
 
@@ -75,7 +77,7 @@ Clock insertion and skew
 ------------------------
 
 The equalizer and the decoder must be balanced against the insertion below. It is
-measured by the block's own clock check on the extracted layout of ``flow5``, in every
+measured by the block's own clock check on the extracted layout of ``flow6``, in every
 mode and at every corner.
 
 .. include:: clock_table.rst
@@ -89,42 +91,43 @@ The Liberty models were compared once with flat timing of the block on the same
 extraction (``make views-compare``). Each port was timed against its clock at the pin,
 with input and output delays of 0 and no uncertainty, in the model (a small top that
 instantiates the block) and in the flat layout with the model's SDC. The table gives
-the worst port of each interface, in ps from the clock edge at the pin, on ``flow5``.
+the worst port of each interface, in ps from the clock edge at the pin, on the final
+layout of ``flow6``.
 
 ======  =========  =========================  =====  =====  ============
 corner  interface  arc                        model  flat   model - flat
 ======  =========  =========================  =====  =====  ============
-SS      samples    setup                      -34.4  -13.5  -20.9
-SS      samples    hold                       128.2  146.7  -18.5
-SS      bytes      setup                      432.7  465.4  -32.8
-SS      bytes      hold                       -39.0  -23.3  -15.7
-SS      bytes      clock to output, latest    450.2  456.2  -6.0
-SS      bytes      clock to output, earliest  292.2  250.1  +42.0
-SS      register   setup                      396.2  421.5  -25.3
-SS      register   hold                       8.2    14.8   -6.6
-SS      register   clock to output, latest    319.9  322.6  -2.8
-SS      register   clock to output, earliest  202.7  168.7  +34.0
-FF      samples    setup                      -56.1  -42.4  -13.8
-FF      samples    hold                       124.2  136.2  -12.0
-FF      bytes      setup                      211.9  230.3  -18.5
-FF      bytes      hold                       10.1   19.1   -9.0
-FF      bytes      clock to output, latest    253.2  258.7  -5.5
-FF      bytes      clock to output, earliest  171.0  148.0  +23.0
-FF      register   setup                      189.0  202.3  -13.3
-FF      register   hold                       18.5   22.1   -3.7
-FF      register   clock to output, latest    158.4  160.1  -1.7
-FF      register   clock to output, earliest  110.9  93.4   +17.4
+SS      samples    setup                      -34.3  -13.5  -20.7
+SS      samples    hold                       127.0  145.5  -18.5
+SS      bytes      setup                      403.3  434.6  -31.3
+SS      bytes      hold                       -23.8  -8.8   -15.0
+SS      bytes      clock to output, latest    453.4  459.6  -6.1
+SS      bytes      clock to output, earliest  292.4  250.1  +42.3
+SS      register   setup                      400.4  425.9  -25.5
+SS      register   hold                       8.8    15.4   -6.6
+SS      register   clock to output, latest    223.1  219.2  +3.9
+SS      register   clock to output, earliest  202.3  168.5  +33.8
+FF      samples    setup                      -55.5  -41.8  -13.6
+FF      samples    hold                       123.1  135.1  -12.0
+FF      bytes      setup                      202.1  220.1  -18.0
+FF      bytes      hold                       15.4   24.2   -8.8
+FF      bytes      clock to output, latest    253.8  259.4  -5.6
+FF      bytes      clock to output, earliest  171.7  148.5  +23.2
+FF      register   setup                      189.4  202.8  -13.4
+FF      register   hold                       18.8   22.5   -3.7
+FF      register   clock to output, latest    119.4  119.2  +0.3
+FF      register   clock to output, earliest  110.8  93.4   +17.4
 ======  =========  =========================  =====  =====  ============
 
 Three differences matter at the chip:
 
 * Setup and hold arcs at the inputs leave out the 5% derates inside the block. They
-  equal flat timing without derates to within 0.1 ps, and they are up to 33 ps
+  equal flat timing without derates to within 0.1 ps, and they are up to 31 ps
   (setup) and 22 ps (hold) better than flat timing with them.
 * The latest clock-to-output is within 7 ps of flat timing.
 * Each output has one clock-to-output table, taken from its latest path, so the model
   also gives that value as the earliest arrival. The earliest flat arrival is up to
-  96 ps sooner at SS (``cb_valid``) and 46 ps sooner at FF. Hold at the decoder and the
+  95 ps sooner at SS (``cb_valid``) and 45 ps sooner at FF. Hold at the decoder and the
   register fabric must therefore be checked flat, or with that margin.
 
 We recommend flat timing of the boundary at chip sign-off (the logical netlist with the
@@ -180,7 +183,7 @@ The chip joins the block's grid on M9. The block has 17 VDD and 17 VSS straps on
 western straps of each net run the full height (119.1 um), and the four below the
 keep-out stop south of it (79.2 um). The chip's grid must contact every strap.
 
-Static drop was analysed by ``signoff-flow5`` at TT (0.7 V) with the block fed over the
+Static drop was analysed by ``signoff-flow6-eco`` at TT (0.7 V) with the block fed over the
 full length of every M9 strap. The block's own drop is 1.56% on VDD (10.9 mV) and
 1.24% on VSS, so of the 2% per rail that the two levels share, the chip may drop at
 most 0.44% (3.1 mV) on VDD and 0.76% (5.3 mV) on VSS up to those straps. Feeding the
@@ -211,7 +214,8 @@ cycle passes exactly one full sclk pulse, and that no phase is ever narrower tha
 a fast period, including where control returns to sclk. The target then runs three bad
 inputs that the simulation must reject with the message of their fault: an expectation
 of two pulses where one is programmed, a netlist with the wait counter cut, and a
-netlist whose pulse gates are plain AND gates. On ``flow5`` it printed::
+netlist whose pulse gates are plain AND gates. On the final netlist of ``flow6`` it
+printed::
 
    [+pulses=1] OCC 20 handoffs, 1 pulses programmed, 1 expected, 0 errors
    [+pulses=2] OCC 20 handoffs, 2 pulses programmed, 2 expected, 0 errors
@@ -224,13 +228,13 @@ Views
 The routed database is a build output and is never committed. ``make final`` builds it
 as ``build/flow/6_final.odb``, with its DEF, netlist, SDC and GDS beside it, and
 ``make eco`` writes the repaired layout as ``build/flow/7_eco.*``. The views are made
-from the layout that ``FINAL`` names (``build/flow/6_final`` by default) by
+from the layout that ``FINAL`` names (``build/flow/7_eco`` by default) by
 ``make views`` into ``build/flow/views/``:
 
 =====================================  =====================================================
 file                                   made by
 =====================================  =====================================================
-``lakina_rcd.gds``                     the GDS of ``make final`` (KLayout), copied; the SRAMs
+``lakina_rcd.gds``                     the GDS of the final layout (KLayout), copied; the SRAMs
                                        are empty cells, as the kit has no layout for them
 ``lakina_rcd.lef``                     ``write_abstract_lef``, in the layout session
 ``lakina_rcd.v``                       ``write_verilog`` without the taps, fillers and

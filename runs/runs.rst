@@ -196,3 +196,21 @@ the tree they use ideal clocks. Each name has a record beside this file.
      - 0 router markers, 0 DRC in 50 windows
      - 7,011.9
      - slew and SRAM hold closed, cclk skew 14.8 ps; the capture-mode scan input goes to the ECO
+   * - flow6-eco
+     - ECO stage on flow6 (sign-off's extraction, capture-mode reference of ``scan_in[31]``)
+     - not timed by the flow
+     - not timed by the flow
+     - -14.9 at FF before, +5.6 after repair
+     - 0
+     - 0 router markers, 0 antenna violations
+     - 20 new cells (11 slew, 9 hold buffers)
+     - routes clean on its first attempt in 27 minutes
+   * - signoff-flow6-eco
+     - full sign-off run on flow6's 7_eco (inside ``make signoff``)
+     - +23.8 (met in every mode and corner)
+     - met
+     - +2.1 (met in every mode and corner)
+     - 0
+     - 0 router markers, 0 DRC in 50 windows
+     - 7,013.4 (50,275 placed cells)
+     - **SIGNOFF PASS**, 28 checks; runs/signoff.csv recorded from it

@@ -197,3 +197,57 @@ Power 79.0 mW, cell area 7,011.9 um2, 273,185 um of wire. The views and their lo
 check passed (13 loads, and the three bad inputs rejected). The own checks on this
 layout gave cclk skew 14.8 ps and rclk skew 43.0 ps in func at SS (73.8 and 42.4 ps on
 flow5), and scan shift, both controllers' handoffs and the four-state run passed.
+
+signoff-flow6-eco: the ECO stage on flow6, and SIGNOFF PASS
+===========================================================
+
+``make eco`` on ``flow6`` (commit 090cf16 for flow/eco.tcl; every other stage input as
+in f0825b9, so no earlier stage ran again) read the sign-off command's extraction of
+6_final, counted the register chain's ``scan_in[31]`` hold from the register domain's
+own arrival as capture does, and repaired on it:
+
+.. code-block:: text
+
+   ECO scan_in[31] hold counted from u_regs.u_port.reg_rdata_q[19]_reg/CLK
+   [INFO RSZ-0034] Found 6 slew violations.
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0046] Found 7 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -14.938 | -20.187 | u_regs.u_port.addr_q[1]_reg/SI
+       final |       0 |       9 |            0 |    +0.0% |   5.567 |   0.000 | u_regs.u_file.t_on_q[3]_reg/D
+   ECO 20 new or resized cells, 50255 locked
+   ECO 903 nets to route again, on 20 changed cells and the 501 cells beside them
+   ECO 20 nets with wires cut at a tile edge cleared: _03097_ _06022_ net9080 ...
+   eco 153.78 s 2546764 kB
+   eco route 1 1640.37 s 20228448 kB
+
+The slew repair added 11 buffers on 6 nets (against the flow's 10% margin; none was
+over sign-off's limit) and the hold repair 9 buffers. Its route ran 1,841, 158, 105, 1,
+then 0 markers on the first attempt, with no antenna violation and an empty violation
+report; the stage took 30 minutes.
+
+``make signoff SIGNOFF_ARGS=--record`` then judged ``build/flow/7_eco`` (commit 32a6171,
+``-j 8``), 1,013 s for the sign-off command. Verdict **SIGNOFF PASS lakina_rcd: 28
+passed**; not applicable: frozen, antenna (the kit has no antenna rules), rebuilt,
+levels, faults and record (the figures were written to runs/signoff.csv).
+
+==========  ========================================================================
+check       result
+==========  ========================================================================
+slack       63 of 63: setup +23.8 ps at SS (func and capture,
+            ``u_vd_normal.u_traceback.beat_q[12]`` to ``decode_state[0]``), hold
+            +2.1 ps at FF in shift (output hold at ``scan_out[30]``), +2.8 ps at FF in
+            capture, +5.9 ps at FF in func
+electrical  19 of 19, no pin over a limit
+ir          1.56% on VDD (10.9 mV), 1.24% on VSS
+routing     0 router markers
+drc         0 markers in 50 windows
+lvs         7 of 7
+placement   50,275 placed cells, 52.5% utilization
+power       79.0 mW at TT on the workload
+==========  ========================================================================
+
+Bench (18 runs), coverage (100% of lines and branches), mutants (28 of 30, 19 of 20),
+gate-level simulation (24 runs on the synthesized and final netlists), equivalence,
+the RTL comparison, structure, crossings, macros, grid, corners, parasitics, clocks,
+SDC, constraints, exceptions, size and the goals (throughput, and the die at 21,917.4
+against 21,918 um2) passed as well.
