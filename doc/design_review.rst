@@ -8,6 +8,13 @@ kit, and the specification (:doc:`plan`) carries the fix. The last column names 
 bench run (``+test=NAME`` of the top-level testbench), model test or flow run that
 covers the case. The run records in runs/ and the README give the results.
 
+Each fix was also taken out of a copy of the RTL for some rows, to see whether the
+named run fails. R3 (history, configuration and target-table gates), R5 and R6 fail
+their runs, and the S1 model test fails without erasure (runs/bench_tests.rst). R4 has
+no failing run, as its row says. The other rows name the runs that exercise their case;
+those runs were not each repeated with the fix taken out, so for them the column says
+what covers the case, not that its removal was seen to fail.
+
 Findings
 --------
 

@@ -172,3 +172,26 @@ What was not run
   slow model was written again to compare it with them.
 * The comparison covers the functional ports in func. The scan and test ports carry
   no data in that mode and have no arcs in the model.
+
+On the final layout (flow6 with its ECO)
+----------------------------------------
+
+The same targets ran again inside the ``make signoff`` that signed off ``flow6``
+(``FINAL=build/flow/7_eco``, the default), and ``make views-compare`` and
+``make clock-table RUN=flow6`` after it, with no change to any script:
+
+.. code-block:: text
+
+   VIEWS CHECK PASS: 13 loads of build/flow/views
+   VIEWS CHECK BAD INPUT PASS: missing port, missing view and missing net rejected
+   [+pulses=1] OCC 20 handoffs, 1 pulses programmed, 1 expected, 0 errors
+   [+pulses=2] OCC 20 handoffs, 2 pulses programmed, 2 expected, 0 errors
+   OCC PASS
+   OCC BAD INPUTS PASS
+   MODEL COMPARE DONE: ps from the clock edge at the pin, no uncertainty
+   CLOCK TABLE PASS: doc/clock_table.rst from build/own/clock, run flow6
+
+On the final layout the model differs from flat timing by up to 31 ps on input setup
+arcs, 22 ps on input hold arcs, 6 ps on the latest clock-to-output and 95 ps on the
+earliest, within the bounds found on ``flow5``; doc/integration.rst gives the final
+table. doc/clock_table.rst now names ``flow6``.
