@@ -421,7 +421,10 @@ supply pins are M4 stripes), M7 straps and an M8/M9 mesh; M5 to M7 at a 5.4 um p
 (M7 5.4 since run flow5), M8 and M9 at 10.8 um. The register file and the 64x28 arrays,
 which are only 6 um across their supply stripes, get M5 straps of their own every
 1.08 um (runs/flow_pdn.rst). The static drop budget is 2% per rail at the typical
-corner, with the SRAM powers of the requirements.
+corner, with the SRAM powers of the requirements. On the signed-off layout
+(``signoff-flow6-eco``) the block drops 1.56% on VDD and 1.24% on VSS at 79.0 mW of
+workload power; both figures are estimates, since they rest on the given SRAM powers
+and the kit's typical-only SRAM views.
 
 Clock tree and insertion budget
 -------------------------------
