@@ -214,3 +214,12 @@ the tree they use ideal clocks. Each name has a record beside this file.
      - 0 router markers, 0 DRC in 50 windows
      - 7,013.4 (50,275 placed cells)
      - **SIGNOFF PASS**, 28 checks; runs/signoff.csv recorded from it
+   * - release-1.0
+     - ``signoff run --release`` on flow6's 7_eco, same clone (commit 71ff1b5)
+     - +23.8
+     - met
+     - +2.1
+     - 0
+     - 0 router markers, 0 DRC in 50 windows
+     - 7,013.4 (50,275 placed cells)
+     - **SIGNOFF PASS**, 29 checks, record check against runs/signoff.csv; record in runs/release.rst

@@ -19,14 +19,16 @@ north-east corner. SRAMs are shaded in their unit's colour. `make picture` draws
 
 ## Status
 
-**Signed off.** One `make signoff` on a clean clone, with the locked limits beside it
-(run `flow6`: stages of commit f0825b9, ECO of 090cf16, sign-off at 32a6171, no stage
-input changed between them), rebuilt the frozen
-design to a routed, filled GDS, repaired it on sign-off's own extraction (the ECO
-stage, part of the default), and the sign-off command gave **SIGNOFF PASS** for
-`lakina_rcd` in func, shift and capture at SS, TT and FF (`signoff-flow6-eco`: 28
-checks passed, none open). The views, their loading check and every own check passed on
-the same layout. signoff/pending is empty. Release 1.0 is described below.
+**Signed off.** In a clean clone with the locked limits beside it (run `flow6`), the
+flow rebuilt the frozen design to a routed, filled GDS (stages of commit f0825b9), the
+ECO stage repaired it on sign-off's own extraction (commit 090cf16), and `make signoff`
+on that layout (commit 32a6171) gave **SIGNOFF PASS** for `lakina_rcd` in func, shift
+and capture at SS, TT and FF (`signoff-flow6-eco`: 28 checks passed, none open); the
+views, their loading check and every own check passed in the same target. The steps ran
+as separate make calls in that clone, since the ECO joined the default only after the
+first sign-off of `6_final`; the content stamps show that no stage input changed
+between the commits, and a fresh `make signoff` runs the same stages in one call.
+signoff/pending is empty. Release 1.0 is described below.
 
 ## Targets and measured results
 
@@ -128,7 +130,8 @@ It runs `signoff run signoff/lakina_rcd.toml --only lock,design,bench,coverage,m
 the model's tests, the flow through global and detailed placement (failing on an
 unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database, and the floorplan and scan target
-check with its self-test. CI_TIME
+check with its self-test. It took 761 s on a clean clone of commit 2ae20c2 with the
+locked limits beside it (the commits after it change documents and records only).
 
 The flow runs stage by stage, each stage rerun only when the content of its inputs or
 settings changes: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `repair` (after the
@@ -187,7 +190,7 @@ signoff/pending is empty. Left open or noticed:
   (runs/bench_tests.rst). No run fails when the fix of review finding R4 (the first
   realignment beats zeroed after a reset) is removed; doc/design_review.rst says so.
 - The Liberty models take each output's earliest clock-to-output from its latest path
-  (up to 96 ps late at SS on `flow5`), and their input arcs leave out the block's 5%
+  (up to 95 ps late at SS on the final layout), and their input arcs leave out the block's 5%
   derates: the integration notes recommend flat timing of the boundary.
 - The three SPEF corners that the views write are the same file, since the kit has one
   set of extraction rules.
