@@ -107,16 +107,16 @@ flow/views_sdc.tcl, so that the flat comparison reads the SDC the same way. The 
 model written with the moved filter is byte for byte the model of ``flow5``. A model
 written with the driving cell kept on the clock ports shows what the filter removes:
 
-===============================  ==============  ============  ===========
-arc at SS                        driver left     driver kept   difference
-                                 out (views)
-===============================  ==============  ============  ===========
-``rs_valid`` setup, rise         -43.6 ps        -58.0 ps      -14.4 ps
-``rs_valid`` hold, rise          85.1 ps         102.5 ps      +17.4 ps
-``cb_data[7]`` clock to output   302.6 ps        320.2 ps      +17.7 ps
-at 1.44 fF
-``rclk`` longest tree path, rise 269.7 ps        287.2 ps      +17.4 ps
-===============================  ==============  ============  ===========
+=================================  ==============  ============  ===========
+arc at SS                          driver left     driver kept   difference
+                                   out (views)
+=================================  ==============  ============  ===========
+``rs_valid`` setup, rise           -43.6 ps        -58.0 ps      -14.4 ps
+``rs_valid`` hold, rise            85.1 ps         102.5 ps      +17.4 ps
+``cb_data[7]`` clock to output     302.6 ps        320.2 ps      +17.7 ps
+(1.44 fF load)
+``rclk`` longest tree path, rise   269.7 ps        287.2 ps      +17.4 ps
+=================================  ==============  ============  ===========
 
 Model against flat timing
 -------------------------

@@ -23,22 +23,22 @@ parasitics, clocks, SDC, constraints, exceptions and the throughput goal.
 What is open
 ------------
 
-=========  =========================================================================
-check      result
-=========  =========================================================================
-slack      setup -10.4 ps at SS in func and capture, one endpoint
-           (``u_regs.u_port.addr_q[1]`` to ``u_regs.u_file.rdata_q[0]``, the 1,176 ps
-           read-word bound); hold -4.7 ps at FF in shift, 4 endpoints from
-           ``scan_in[15]``. rclk and cclk paths meet setup at SS; hold meets in func
-           and capture at every corner (+1.4 ps at FF).
-electrical 32 pins over the 0.32 ns slew limit at SS, worst 0.3365 ns.
-ir         3.97% on VDD and 3.84% on VSS (27.8 mV), worst at the output FIFO register
-           file, against 2%.
-routing    7 router markers: 4 M4 spacing at SRAM pins, 3 M5 rect-only on rclk at its
-           pin.
-drc        6 M4.W.3 markers where the double-width clock trunk rule puts an even
-           multiple of the minimum width on vertical M4.
-=========  =========================================================================
+==========  =========================================================================
+check       result
+==========  =========================================================================
+slack       setup -10.4 ps at SS in func and capture, one endpoint
+            (``u_regs.u_port.addr_q[1]`` to ``u_regs.u_file.rdata_q[0]``, the 1,176 ps
+            read-word bound); hold -4.7 ps at FF in shift, 4 endpoints from
+            ``scan_in[15]``. rclk and cclk paths meet setup at SS; hold meets in func
+            and capture at every corner (+1.4 ps at FF).
+electrical  32 pins over the 0.32 ns slew limit at SS, worst 0.3365 ns.
+ir          3.97% on VDD and 3.84% on VSS (27.8 mV), worst at the output FIFO register
+            file, against 2%.
+routing     7 router markers: 4 M4 spacing at SRAM pins, 3 M5 rect-only on rclk at its
+            pin.
+drc         6 M4.W.3 markers where the double-width clock trunk rule puts an even
+            multiple of the minimum width on vertical M4.
+==========  =========================================================================
 
 The ECO stage (``make eco``) read this run's SS and FF extraction and found 9 slew
 nets, 8 setup and 19 hold endpoints (15 slew buffers, 2 resized cells, 18 hold
@@ -59,22 +59,22 @@ failed only because their pending rows (from flow3) had nothing left to fail on;
 slack and electrical were open. The lock check had nothing to compare in that clone,
 which had no locked limits beside it; CI compares them.
 
-=========  =========================================================================
-check      result
-=========  =========================================================================
-slack      setup met at SS in every mode (+0.5 ps worst, func and capture); hold
-           -0.48 ps at FF in every mode on one endpoint,
-           ``u_vd_normal.u_survivor.bank_we[0]_reg/QN`` to the write enable of
-           ``u_vd_normal.u_bank0.u_ram``. The flow's repair had left 4.3 ps against
-           its 8 ps margin on that bank's pins.
-electrical 2 pins over the 0.32 ns slew limit at SS, both scan inputs:
-           ``u_events.detector_beat_q[8]_reg/SI`` 0.4005 ns and
-           ``u_events.u_mark_queue.mem[1][9]_reg/SI`` 0.3442 ns.
-ir         2.16% on VDD (15.1 mV) at the reversal array ``u_vd_normal.u_rev0.u_ram``,
-           1.71% on VSS, against 2%.
-routing    0 router markers.
-drc        0 markers in the 50 windows the deck ran on.
-=========  =========================================================================
+==========  =========================================================================
+check       result
+==========  =========================================================================
+slack       setup met at SS in every mode (+0.5 ps worst, func and capture); hold
+            -0.48 ps at FF in every mode on one endpoint,
+            ``u_vd_normal.u_survivor.bank_we[0]_reg/QN`` to the write enable of
+            ``u_vd_normal.u_bank0.u_ram``. The flow's repair had left 4.3 ps against
+            its 8 ps margin on that bank's pins.
+electrical  2 pins over the 0.32 ns slew limit at SS, both scan inputs:
+            ``u_events.detector_beat_q[8]_reg/SI`` 0.4005 ns and
+            ``u_events.u_mark_queue.mem[1][9]_reg/SI`` 0.3442 ns.
+ir          2.16% on VDD (15.1 mV) at the reversal array ``u_vd_normal.u_rev0.u_ram``,
+            1.71% on VSS, against 2%.
+routing     0 router markers.
+drc         0 markers in the 50 windows the deck ran on.
+==========  =========================================================================
 
 Passed as well: bench, design, coverage (100% and 100%), mutants, size (50,134
 synthesized cells), placement (49,933 placed cells, 52.4%), gatesim, equiv, rtl,
@@ -100,19 +100,19 @@ ran 1,490, 176, 121, then 0 markers (31.7 minutes, while ``flow5`` routed beside
 the stage took 2,357 s. ``make signoff FINAL=build/flow/7_eco`` (with
 ``scripts/check_targets.py`` from d410456) then judged the ECO's layout, 1,344 s:
 
-=========  =========================================================================
-check      result
-=========  =========================================================================
-slack      met in every mode and corner: setup +15.4 ps, hold +2.8 ps.
-electrical no pin over a limit.
-ir         2.16% on VDD at ``u_vd_normal.u_rev0.u_ram``, as before (the ECO leaves
-           the grid alone).
-routing    0 router markers.
-drc        0 markers in the 50 windows.
-record     setup_slack_ns moved from the -10.4 ps of runs/signoff.csv (flow3) by more
-           than the record's tolerance; the file is rewritten by the run that is
-           recorded.
-=========  =========================================================================
+==========  =========================================================================
+check       result
+==========  =========================================================================
+slack       met in every mode and corner: setup +15.4 ps, hold +2.8 ps.
+electrical  no pin over a limit.
+ir          2.16% on VDD at ``u_vd_normal.u_rev0.u_ram``, as before (the ECO leaves
+            the grid alone).
+routing     0 router markers.
+drc         0 markers in the 50 windows.
+record      setup_slack_ns moved from the -10.4 ps of runs/signoff.csv (flow3) by more
+            than the record's tolerance; the file is rewritten by the run that is
+            recorded.
+==========  =========================================================================
 
 slack, electrical, routing and drc failed only on their pending rows, which had
 nothing left to fail on. Placed cells 49,967, power 79.0 mW.
@@ -124,20 +124,20 @@ signoff-flow5: sign-off inside make signoff, M7 at 5.4 um
 SIGNOFF FAIL: 23 checks passed; routing, ir and drc failed only on their pending rows;
 slack and electrical were open.
 
-=========  =========================================================================
-check      result
-=========  =========================================================================
-slack      setup -1.9 ps at SS in func and capture on one endpoint
-           (``u_vd_normal.u_traceback.beat_q[18]_reg`` to ``merge_state[0]_reg``);
-           hold -0.43 ps at FF in every mode on the write enable of
-           ``u_vd_normal.u_bank0.u_ram``, as in flow4.
-electrical 2 pins over the 0.32 ns slew limit at SS: ``u_events.u_mark_queue.mem[1][8]``
-           and ``mem[1][9]`` SI, 0.3725 and 0.3625 ns (scan inputs from their port
-           buffers, runs/flow_route.rst).
-ir         1.56% on VDD (10.9 mV), 1.24% on VSS.
-routing    0 router markers.
-drc        0 markers in 50 windows.
-=========  =========================================================================
+==========  =========================================================================
+check       result
+==========  =========================================================================
+slack       setup -1.9 ps at SS in func and capture on one endpoint
+            (``u_vd_normal.u_traceback.beat_q[18]_reg`` to ``merge_state[0]_reg``);
+            hold -0.43 ps at FF in every mode on the write enable of
+            ``u_vd_normal.u_bank0.u_ram``, as in flow4.
+electrical  2 pins over the 0.32 ns slew limit at SS: ``u_events.u_mark_queue.mem[1][8]``
+            and ``mem[1][9]`` SI, 0.3725 and 0.3625 ns (scan inputs from their port
+            buffers, runs/flow_route.rst).
+ir          1.56% on VDD (10.9 mV), 1.24% on VSS.
+routing     0 router markers.
+drc         0 markers in 50 windows.
+==========  =========================================================================
 
 Placed cells 49,924, utilization 52.4%, power 79.0 mW, 1,005 um of M7 signal wire. The
 own checks in the same target passed: scan shift through 32 chains (354 cycles), both
@@ -180,18 +180,18 @@ equal f0825b9's), 1,018 s for the sign-off command. Verdict SIGNOFF FAIL: 26 che
 passed, electrical failed only on its pending row (nothing over the limit any more),
 and slack was open.
 
-=========  =========================================================================
-check      result
-=========  =========================================================================
-slack      setup met in every mode and corner, worst +23.5 ps; hold met everywhere
-           but one endpoint in capture: ``scan_in[31]`` to
-           ``u_regs.u_port.addr_q[1]_reg/SI``, -9.6 ps at SS, -13.8 ps at TT and
-           -15.0 ps at FF (runs/flow_margins.rst gives the cause).
-electrical no pin over the 0.32 ns slew limit.
-ir         1.56% on VDD (10.9 mV), 1.24% on VSS (8.7 mV).
-routing    0 router markers.
-drc        0 markers in 50 windows.
-=========  =========================================================================
+==========  =========================================================================
+check       result
+==========  =========================================================================
+slack       setup met in every mode and corner, worst +23.5 ps; hold met everywhere
+            but one endpoint in capture: ``scan_in[31]`` to
+            ``u_regs.u_port.addr_q[1]_reg/SI``, -9.6 ps at SS, -13.8 ps at TT and
+            -15.0 ps at FF (runs/flow_margins.rst gives the cause).
+electrical  no pin over the 0.32 ns slew limit.
+ir          1.56% on VDD (10.9 mV), 1.24% on VSS (8.7 mV).
+routing     0 router markers.
+drc         0 markers in 50 windows.
+==========  =========================================================================
 
 Power 79.0 mW, cell area 7,011.9 um2, 273,185 um of wire. The views and their loading
 check passed (13 loads, and the three bad inputs rejected). The own checks on this
