@@ -108,8 +108,10 @@ $(foreach l,$(VIEWS_CHECK_LOADS) $(foreach c,$(VIEWS_COMPARE_CORNERS),flat_$(c))
 views-check: $(foreach l,$(VIEWS_CHECK_LOADS),$(VIEWS_CHECK)/$(l).pass)
 	@echo "VIEWS CHECK PASS: $(words $(VIEWS_CHECK_LOADS)) loads of $(VIEWS)"
 
-# A missing view, a mode SDC that names a missing port and a SPEF without the
-# parasitics of its first net must each fail their load.
+# A missing view, a mode SDC that names a missing port, a SPEF without the
+# parasitics of its first net, an abstract whose VSS pin is renamed, an abstract
+# shrunk below the GDS and an abstract without the rs_valid pin must each fail
+# their load.
 VIEWS_CHECK_BAD := $(VIEWS_CHECK)/bad
 views-check-bad:
 	@rm -rf $(VIEWS_CHECK_BAD) && mkdir -p $(VIEWS_CHECK_BAD)/views/sdc $(VIEWS_CHECK_BAD)/views/spef
@@ -128,7 +130,26 @@ views-check-bad:
 	grep -q "rs_missing' not found" $(VIEWS_CHECK_BAD)/sdc_func.log || { echo "VIEWS CHECK BAD INPUT FAIL: port not named"; status=1; }; \
 	grep -q "$(DESIGN_TOP)_FF.lib is missing" $(VIEWS_CHECK_BAD)/model_FF.log || { echo "VIEWS CHECK BAD INPUT FAIL: view not named"; status=1; }; \
 	grep -q "drivers with loads and no parasitics" $(VIEWS_CHECK_BAD)/spef_$(LIB_CORNER).log || { echo "VIEWS CHECK BAD INPUT FAIL: net not named"; status=1; }; \
-	if [ $$status -eq 0 ]; then echo "VIEWS CHECK BAD INPUT PASS: missing port, missing view and missing net rejected"; fi; \
+	for case in abstract gds model_$(LIB_CORNER); do \
+	  rm -rf $(VIEWS_CHECK_BAD)/$$case && mkdir -p $(VIEWS_CHECK_BAD)/$$case/views; \
+	  for view in $(DESIGN_TOP).gds $(DESIGN_TOP)_$(LIB_CORNER).lib; do \
+	    ln -s $(abspath $(VIEWS))/$$view $(VIEWS_CHECK_BAD)/$$case/views/$$view; done; \
+	done; \
+	sed 's/^\( *\)PIN VSS$$/\1PIN GND/; s/^\( *\)END VSS$$/\1END GND/' $(VIEWS)/$(DESIGN_TOP).lef \
+	  > $(VIEWS_CHECK_BAD)/abstract/views/$(DESIGN_TOP).lef; \
+	sed 's/^\( *SIZE \)[0-9.]* BY/\1100 BY/' $(VIEWS)/$(DESIGN_TOP).lef > $(VIEWS_CHECK_BAD)/gds/views/$(DESIGN_TOP).lef; \
+	awk '/^ *PIN rs_valid$$/ { skip = 1 } !skip { print } /^ *END rs_valid$$/ { skip = 0 }' $(VIEWS)/$(DESIGN_TOP).lef \
+	  > $(VIEWS_CHECK_BAD)/model_$(LIB_CORNER)/views/$(DESIGN_TOP).lef; \
+	for case in abstract gds model_$(LIB_CORNER); do \
+	  if $(MAKE) --no-print-directory VIEWS=$(VIEWS_CHECK_BAD)/$$case/views VIEWS_CHECK=$(VIEWS_CHECK_BAD)/$$case/check \
+	      $(VIEWS_CHECK_BAD)/$$case/check/$$case.pass > $(VIEWS_CHECK_BAD)/$$case.log 2>&1; then \
+	    echo "VIEWS CHECK BAD INPUT FAIL: $$case accepted"; status=1; \
+	  else grep -hE "^Error|FAIL:" $(VIEWS_CHECK_BAD)/$$case.log | head -1; fi; \
+	done; \
+	grep -q "not VDD and VSS" $(VIEWS_CHECK_BAD)/abstract.log || { echo "VIEWS CHECK BAD INPUT FAIL: supply not named"; status=1; }; \
+	grep -q "outside the abstract" $(VIEWS_CHECK_BAD)/gds.log || { echo "VIEWS CHECK BAD INPUT FAIL: outline not caught"; status=1; }; \
+	grep -q "without an abstract pin: rs_valid" $(VIEWS_CHECK_BAD)/model_$(LIB_CORNER).log || { echo "VIEWS CHECK BAD INPUT FAIL: pin not named"; status=1; }; \
+	if [ $$status -eq 0 ]; then echo "VIEWS CHECK BAD INPUT PASS: missing port, missing view, missing net, renamed supply, shrunk outline and missing pin rejected"; fi; \
 	exit $$status
 
 # MODEL AGAINST FLAT TIMING

@@ -195,3 +195,19 @@ On the final layout the model differs from flat timing by up to 31 ps on input s
 arcs, 22 ps on input hold arcs, 6 ps on the latest clock-to-output and 95 ps on the
 earliest, within the bounds found on ``flow5``; doc/integration.rst gives the final
 table. doc/clock_table.rst now names ``flow6``.
+
+The abstract, GDS and model-pin parts of the loading check had not been seen to fail.
+``make views-check-bad`` now also loads an abstract whose VSS pin is renamed, an
+abstract shrunk to 100 um wide under the real GDS, and an abstract without the
+``rs_valid`` pin against the slow model. On the final views each was rejected with its
+own message:
+
+.. code-block:: text
+
+   Error: views_check.tcl, 118 VIEWS CHECK abstract: supply pins are {GND VDD}, not VDD and VSS
+   VIEWS CHECK gds FAIL: lakina_rcd spans (0,0;180.792,121.23), outside the abstract's 100.0 x 121.23 um
+   Error: views_check.tcl, 209 VIEWS CHECK model_SS: model pins without an abstract pin: rs_valid VSS VDD
+   VIEWS CHECK BAD INPUT PASS: missing port, missing view, missing net, renamed supply, shrunk outline and missing pin rejected
+
+``scripts/model_compare.py`` only reports the differences between the model and flat
+timing; it judges nothing, and it was not run on a bad input.
