@@ -100,7 +100,9 @@ addr     name              access  fields
                                    [13] SECTOR_DROPPED
 0x009    DROP_COUNT        ro      [15:0] sectors dropped whole, saturating; any write
                                    clears it
-0x00F    ID                ro      0x52434401
+0x00A    TA_BYTES          ro      [12:0] TA-flagged bytes of the last completed sector;
+                                   reset 0; writes are ignored (release 1.1)
+0x00F    ID                ro      0x52434402 (release 1.0 read 0x52434401)
 0x100+n  NORMAL_TARGET[n]  rw      [8:0] ideal value n of the normal target, n = 0 to 31;
                                    reads sign-extended to 32 bits; reset 0
 0x200+n  TA_TARGET[n]      rw      [8:0] ideal value n of the TA target, n below
@@ -120,7 +122,42 @@ Where hardware and software meet on one register, the outcome is fixed:
   set;
 * ``DROP_COUNT`` cleared in the cycle of a drop reads 1 afterwards;
 * a write of ``CTRL`` that clears ``ENABLE`` inside a sector closes the sector at once,
-  as a gap close does.
+  as a gap close does;
+* a read of ``TA_BYTES`` that the rclk domain handles in the cycle in which the register
+  takes a new count returns the previous count, and a read handled in any later cycle
+  returns the new one.
+
+TA byte count
+~~~~~~~~~~~~~
+
+``TA_BYTES`` gives the drive firmware's defect log the number of bytes with the TA flag
+set in the last completed sector. It is counted at the write side of the output FIFO,
+on the bytes that are written into the FIFO, not on those delivered at the byte port.
+A sector is completed when the FIFO entry that carries its ``last`` byte is written, and
+the register takes the sector's count in the rclk cycle after that write. It then holds
+until the next sector is completed. The count never exceeds 4,096, so it needs no
+saturation.
+
+==========================================  ==============================================
+sector outcome                              ``TA_BYTES`` after it
+==========================================  ==============================================
+normal end after ``SECTOR_BYTES`` bytes      flagged bytes among all its bytes
+early end by a sync, a gap close or the      flagged bytes among its complete bytes, the
+clearing of ``ENABLE``                       last of which carries ``last``
+early end with no complete byte              unchanged, since nothing is written
+dropped whole (two entries not free)         unchanged
+cut by FIFO overflow                         flagged bytes among the bytes written, up to
+                                             and including the closing entry
+cut by ``rrst_n``                            0, until the next sector is completed
+cut by ``crst_n`` alone                      unchanged, since the write side drops the
+                                             sector without a closing entry
+==========================================  ==============================================
+
+A sector whose closing entry has been written counts, even if a ``crst_n`` reset then
+clears the FIFO before its bytes reach the byte port. A sync that is ignored because it
+comes less than 256 beats after the previous one does not end the sector. ``TA_BYTES``
+takes part in no other function; it is 0 after ``rrst_n`` and a write to it is
+acknowledged and has no effect.
 
 Resets alone
 ------------
@@ -129,14 +166,15 @@ Resets alone
 reset          effect
 =============  ======================================================================
 ``rrst_n``     Clears the data path, the register file (every register to its reset
-               value) and both FIFO sides. ``cb_valid`` falls at once. The sector in
-               progress is lost. A register request taken by the front end during or
+               value, ``TA_BYTES`` to 0) and both FIFO sides. ``cb_valid`` falls at
+               once. The sector in progress is lost. A register request taken by the front end during or
                before the reset waits: the acknowledge level is held low while the
                rclk domain is in reset, even with rclk stopped, and the request is
                carried out once the reset has ended.
 ``crst_n``     Clears both FIFO sides and the byte port. ``cb_valid`` falls at once.
                The write side drops the entries of the sector in progress and resumes
-               at the next sector start. The data path and the registers run on.
+               at the next sector start. The data path and the registers run on, and
+               ``TA_BYTES`` keeps its value.
 ``regrst_n``   Clears the register front end only. ``reg_ack`` stays low. The rclk
                side drops its acknowledge when it sees the request fall, and a new
                request is taken only after that. A request cut by the reset may or

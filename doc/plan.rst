@@ -258,6 +258,15 @@ read pointer:
 Every sector that reaches the byte port therefore starts with ``first`` and ends with
 ``last``.
 
+The write side also counts the TA-flagged bytes of the sector that it is writing
+(release 1.1). The count restarts with the sector's first entry and adds the flagged
+bytes among the valid bytes of each entry written. The entry written with ``last``, the
+closing entry of an overflow included, completes the sector: in the next cycle the
+register file copies the count into ``TA_BYTES``. The copy is a register of the
+register file, so only ``rrst_n`` clears it, and a ``crst_n`` reset, which clears the
+write side, leaves it as it was. Entries that are not written (a dropped sector, the
+rest of a sector after an overflow) are not counted.
+
 Derived sizes
 -------------
 
@@ -303,6 +312,10 @@ fix. The 53% starting utilization on a 1.5 to 1 rectangle gave a core of 178.632
 119.070 um (21,270 um2) and a die of 180.792 x 121.230 um (21,917 um2), with the 40 x
 40 um PLL keep-out at the north-east corner. Any later RTL change names the report,
 review finding or failing test that calls for it.
+
+Release 1.1 adds ``TA_BYTES`` and the new ``ID`` as a functional ECO on the release
+1.0 layout. The frozen RTL stays in rtl/, and the change is a patch in eco/r1.1/ that
+make applies to a copy (:doc:`eco`).
 
 Clocks, modes and resets
 ------------------------

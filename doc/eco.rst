@@ -1,0 +1,92 @@
+Release 1.1 functional ECO
+==========================
+
+Release 1.1 adds the read-only register ``TA_BYTES`` (0x00A) for the drive firmware's
+defect log and changes ``ID`` to 0x52434402 (:doc:`interface`, section TA byte count).
+It goes in as a functional ECO on the signed-off layout of release 1.0: the 1.0 cells
+stay where they are, the new logic goes into free sites, and only the nets that change
+are routed again.
+
+Sources
+-------
+
+The frozen RTL in rtl/ and the 1.0 stage scripts stay as they are, so that make keeps
+rebuilding the 1.0 layout from them. The change is held in eco/r1.1/ as patches:
+
+==========================  ======================================================
+file                        contents
+==========================  ======================================================
+``rtl.patch``               RTL: the count in ``rcd_fifo_write``, the register and
+                            its read in ``rcd_reg_file``, the ports between them,
+                            the new address and ``ID`` in ``rcd_pkg``
+``tests.patch``             testbench, reference model, case generator and unit
+                            benches for the register
+``design.json``             the design description of 1.1, naming the patched copy
+==========================  ======================================================
+
+``make r1.1-sources`` copies rtl/, tb/, tests/ and model/ to ``build/r1.1/src`` and
+applies both patches there. A patch that does not apply stops the build.
+
+Start and synthesis
+-------------------
+
+The ECO starts from the 1.0 layout that make rebuilds, ``build/flow/7_eco.odb``, and
+from the 1.0 synthesized netlist ``build/flow/1_synth.v``. The 1.1 RTL is synthesized
+with flow/synth.tcl and the 1.0 settings into ``build/r1.1/flow/1_synth.v``. Registers
+keep the names of their register bits in both netlists, which the ECO and the
+equivalence check match on. Gate and net names are not matched.
+
+Logic that differs
+------------------
+
+The endpoints are the flop data pins, the clock gate enables, the SRAM input pins and
+the output ports. The leaves are the flop outputs, the SRAM outputs, the input ports and
+the constants. For each endpoint of the 1.1 netlist the ECO script compares its
+combinational cone over the leaves with the cone of the same endpoint in the 1.0
+netlist:
+
+* an endpoint whose register has no 1.0 namesake is new;
+* cones that are equal cell for cell and pin for pin are unchanged;
+* any other pair is handed to a SAT proof (Yosys ``sat`` on a miter of the two cones);
+  a proof of equality leaves the endpoint unchanged, a counterexample marks it changed,
+  and an undecided proof stops the ECO;
+* a 1.0 register with no 1.1 namesake is removed.
+
+Into the 1.0 database the script copies, for each new or changed endpoint, the 1.1
+cone down to its leaves, and each leaf is joined to the output net of the register,
+port or SRAM of the same name in the 1.0 layout. New flops are created under their
+register names. The endpoint's pin is then moved from its 1.0 net to the copied cone,
+and every cell left without a load is removed, repeatedly, until none is. The script
+records the cells added, removed and resized and the nets routed again.
+
+Frozen against 1.0
+------------------
+
+* Every 1.0 cell that stays keeps its place and orientation. New cells are placed in
+  sites freed of fill, near the pins that they connect, and legalized with every 1.0
+  cell locked. The fill is put back afterwards.
+* No pin moves, and the die and core are unchanged.
+* The clock tree keeps its cells and places. Each new flop is hung on the nearest
+  existing leaf buffer of its clock (the same clock gate or controller output as in
+  the 1.1 netlist). These flops are the only new sinks of the tree, and they are listed
+  as its exceptions in the sign-off configuration, with that reason.
+* New flops are scan flops. Each is stitched into the rclk chain whose flops lie
+  nearest, between two neighbours of that chain, so that every rclk chain stays within
+  10% of the others. The chain list of the 1.1 netlist is written for the shift
+  simulation, which runs through all 32 chains.
+* Timing repair after the change may add buffers on new nets and size new cells only.
+* Only the new and changed nets, and the nets of cells within two rows and 2 um of a new
+  cell, are routed again, with the route handling of the 1.0 ECO stage (a session per
+  attempt; after three stops on a pin without access the stage fails with the pins
+  named).
+
+Sign-off
+--------
+
+``signoff/lakina_rcd_r1_1.toml`` includes the same locked limits as 1.0 and adds a
+``[frozen]`` table against ``build/flow/7_eco.odb`` that keeps placement, pins,
+pin_order, outline and clock_tree, with the new sinks excepted. ``files.synth`` is the
+1.1 netlist, so equiv compares the layout with it, and rtl compares it with the 1.1
+RTL. ``make signoff`` builds the 1.0 layout, then 1.1 by this ECO, signs 1.1 off in
+func, shift and capture at SS, TT and FF, and runs the views, their loading check and
+the own checks on the 1.1 layout.
