@@ -13,7 +13,7 @@ VIEWS_CLOCK_PORTS := rclk cclk regclk sclk
 VIEWS_RCX_RULES   := $(PLATFORM_DIR)/rcx_patterns.rules
 VIEWS_LIB_DIR     := $(VIEWS)/lib
 VIEWS_SPEF_FILES  := $(foreach c,$(VIEWS_CORNERS),$(VIEWS)/spef/$(c).spef)
-VIEWS_MODELS      := $(foreach c,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(c).lib)
+VIEWS_MODELS      := $(foreach c,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(c)_max.lib $(VIEWS)/$(DESIGN_TOP)_$(c)_min.lib)
 VIEWS_SDCS        := $(foreach m,$(VIEWS_MODES),$(VIEWS)/sdc/$(m).sdc)
 VIEWS_CONSTRAINTS := $(wildcard constraints/*.sdc)
 VIEWS_RUN = env FLOW_THREADS=$(VIEWS_THREADS) VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS) \
@@ -54,12 +54,23 @@ $(VIEWS)/spef/%.spef: $(VIEWS)/layout.done
 	@test -s $@ || { echo "views: $@ was not written (VIEWS_EXTRACT=$(VIEWS_EXTRACT))"; exit 1; }
 
 # TIMING MODELS
+# A late (max) and an early (min) model per corner. One session times the port
+# arcs flat with the derates and writes the frame of pins and tables; the
+# script fills the frame with the latest arcs into one model and the earliest
+# into the other.
 views_spef = $(if $(filter 1,$(VIEWS_EXTRACT)),$(VIEWS)/spef/$(1).spef)
 
-$(VIEWS)/$(DESIGN_TOP)_%.lib: $(VIEWS)/layout.done $(VIEWS_LIB_DIR)/.done $(FLOW_LIB_DIR)/.done $(VIEWS_CONSTRAINTS) flow/views.tcl
+$(VIEWS)/model/%.done: $(VIEWS)/layout.done $(VIEWS_LIB_DIR)/.done $(FLOW_LIB_DIR)/.done $(VIEWS_CONSTRAINTS) \
+                       flow/views.tcl flow/views_sdc.tcl flow/views_arcs.tcl
+	@mkdir -p $(VIEWS)/model
 	VIEWS_STEP=model VIEWS_CORNER=$* VIEWS_SPEF=$(call views_spef,$*) \
 	  STD_LIBS="$(call views_libs,$*,$(STD_LIBS))" CLOCK_LIBS="$(call views_libs,$*,$(CLOCK_LIBS))" \
 	  /usr/bin/time -f "views model $* %e s %M kB" $(VIEWS_RUN) -log $(VIEWS)/model_$*.log flow/views.tcl
+	touch $@
+
+$(VIEWS)/$(DESIGN_TOP)_%_max.lib $(VIEWS)/$(DESIGN_TOP)_%_min.lib: $(VIEWS)/model/%.done scripts/model_bounds.py
+	python3 scripts/model_bounds.py $(VIEWS)/model/$(DESIGN_TOP)_$*.lib $(VIEWS)/model/ports_$*.tsv \
+	  --library $(DESIGN_TOP)_$* --late $(VIEWS)/$(DESIGN_TOP)_$*_max.lib --early $(VIEWS)/$(DESIGN_TOP)_$*_min.lib
 
 # MODE CONSTRAINTS
 $(VIEWS)/sdc/%.sdc: $(VIEWS)/layout.done $(FLOW_LIB_DIR)/.done $(VIEWS_CONSTRAINTS) flow/views.tcl
@@ -81,11 +92,11 @@ views: $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP
 VIEWS_CHECK       ?= $(B)/views_check
 VIEWS_CHECK_LOADS ?= abstract gds $(foreach c,$(VIEWS_CORNERS),model_$(c)) netlist_logical netlist_power \
                      $(foreach m,$(VIEWS_MODES),sdc_$(m)) $(foreach c,$(VIEWS_CORNERS),spef_$(c))
-VIEWS_COMPARE_CORNERS := $(LIB_CORNER) $(FAST_CORNER)
+VIEWS_COMPARE_CORNERS ?= $(VIEWS_CORNERS)
 VIEWS_CHECK_RUN = env FLOW_THREADS=1 VIEWS_DIR=$(VIEWS) VIEWS_CHECK_DIR=$(VIEWS_CHECK) VIEWS_DB=$(VIEWS_DB) \
                   $(OPENROAD) -no_init -no_splash -threads 1 -exit
 
-.PHONY: views-check views-check-bad views-compare clock-table
+.PHONY: views-check views-check-bad views-compare views-compare-bad model-table clock-table
 
 views_check_corner = $(or $(filter $(VIEWS_CORNERS),$(lastword $(subst _, ,$(1)))),$(LIB_CORNER))
 
@@ -115,24 +126,24 @@ views-check: $(foreach l,$(VIEWS_CHECK_LOADS),$(VIEWS_CHECK)/$(l).pass)
 VIEWS_CHECK_BAD := $(VIEWS_CHECK)/bad
 views-check-bad:
 	@rm -rf $(VIEWS_CHECK_BAD) && mkdir -p $(VIEWS_CHECK_BAD)/views/sdc $(VIEWS_CHECK_BAD)/views/spef
-	@for view in $(DESIGN_TOP).lef $(DESIGN_TOP).v $(DESIGN_TOP)_SS.lib; do \
+	@for view in $(DESIGN_TOP).lef $(DESIGN_TOP).v $(DESIGN_TOP)_$(LIB_CORNER)_max.lib $(DESIGN_TOP)_$(LIB_CORNER)_min.lib; do \
 	  ln -s $(abspath $(VIEWS))/$$view $(VIEWS_CHECK_BAD)/views/$$view; done
 	@cp $(VIEWS)/sdc/func.sdc $(VIEWS_CHECK_BAD)/views/sdc/func.sdc
 	@echo 'set_input_delay 100 -clock [get_clocks {rclk}] [get_ports {rs_missing}]' >> $(VIEWS_CHECK_BAD)/views/sdc/func.sdc
 	@awk '/^\*D_NET/ { net++ } net != 1 { print }' $(VIEWS)/spef/$(LIB_CORNER).spef > $(VIEWS_CHECK_BAD)/views/spef/$(LIB_CORNER).spef
 	@status=0; \
-	for load in sdc_func model_FF spef_$(LIB_CORNER); do \
+	for load in sdc_func model_$(FAST_CORNER) spef_$(LIB_CORNER); do \
 	  if $(MAKE) --no-print-directory VIEWS=$(VIEWS_CHECK_BAD)/views VIEWS_CHECK=$(VIEWS_CHECK_BAD)/check \
 	      $(VIEWS_CHECK_BAD)/check/$$load.pass > $(VIEWS_CHECK_BAD)/$$load.log 2>&1; then \
 	    echo "VIEWS CHECK BAD INPUT FAIL: $$load accepted"; status=1; \
 	  else grep -hE "not found|missing|no parasitics" $(VIEWS_CHECK_BAD)/$$load.log | head -1; fi; \
 	done; \
 	grep -q "rs_missing' not found" $(VIEWS_CHECK_BAD)/sdc_func.log || { echo "VIEWS CHECK BAD INPUT FAIL: port not named"; status=1; }; \
-	grep -q "$(DESIGN_TOP)_FF.lib is missing" $(VIEWS_CHECK_BAD)/model_FF.log || { echo "VIEWS CHECK BAD INPUT FAIL: view not named"; status=1; }; \
+	grep -q "$(DESIGN_TOP)_$(FAST_CORNER)_max.lib is missing" $(VIEWS_CHECK_BAD)/model_$(FAST_CORNER).log || { echo "VIEWS CHECK BAD INPUT FAIL: view not named"; status=1; }; \
 	grep -q "drivers with loads and no parasitics" $(VIEWS_CHECK_BAD)/spef_$(LIB_CORNER).log || { echo "VIEWS CHECK BAD INPUT FAIL: net not named"; status=1; }; \
 	for case in abstract gds model_$(LIB_CORNER); do \
 	  rm -rf $(VIEWS_CHECK_BAD)/$$case && mkdir -p $(VIEWS_CHECK_BAD)/$$case/views; \
-	  for view in $(DESIGN_TOP).gds $(DESIGN_TOP)_$(LIB_CORNER).lib; do \
+	  for view in $(DESIGN_TOP).gds $(DESIGN_TOP)_$(LIB_CORNER)_max.lib $(DESIGN_TOP)_$(LIB_CORNER)_min.lib; do \
 	    ln -s $(abspath $(VIEWS))/$$view $(VIEWS_CHECK_BAD)/$$case/views/$$view; done; \
 	done; \
 	sed 's/^\( *\)PIN VSS$$/\1PIN GND/; s/^\( *\)END VSS$$/\1END GND/' $(VIEWS)/$(DESIGN_TOP).lef \
@@ -148,16 +159,74 @@ views-check-bad:
 	done; \
 	grep -q "not VDD and VSS" $(VIEWS_CHECK_BAD)/abstract.log || { echo "VIEWS CHECK BAD INPUT FAIL: supply not named"; status=1; }; \
 	grep -q "outside the abstract" $(VIEWS_CHECK_BAD)/gds.log || { echo "VIEWS CHECK BAD INPUT FAIL: outline not caught"; status=1; }; \
-	grep -q "without an abstract pin: rs_valid" $(VIEWS_CHECK_BAD)/model_$(LIB_CORNER).log || { echo "VIEWS CHECK BAD INPUT FAIL: pin not named"; status=1; }; \
+	grep -q "without an abstract pin in $(DESIGN_TOP)_$(LIB_CORNER)_max: rs_valid" $(VIEWS_CHECK_BAD)/model_$(LIB_CORNER).log || { echo "VIEWS CHECK BAD INPUT FAIL: pin not named"; status=1; }; \
 	if [ $$status -eq 0 ]; then echo "VIEWS CHECK BAD INPUT PASS: missing port, missing view, missing net, renamed supply, shrunk outline and missing pin rejected"; fi; \
 	exit $$status
 
 # MODEL AGAINST FLAT TIMING
-# The port arcs of the slow and fast models against flat timing of the layout on
-# the same extraction, one corner per session.
-views-compare: $(foreach c,$(VIEWS_COMPARE_CORNERS),$(VIEWS_CHECK)/model_$(c).pass $(VIEWS_CHECK)/flat_$(c).pass)
+# Every port arc of the late and early models of each corner against flat
+# timing of the layout on the same extraction, one corner per session. The
+# target fails on an arc where the model is better than flat timing, and on an
+# arc that only one side has.
+views-compare: $(VIEWS_LIB_DIR)/.done $(foreach c,$(VIEWS_COMPARE_CORNERS),$(VIEWS_CHECK)/model_$(c).pass $(VIEWS_CHECK)/flat_$(c).pass)
 	@python3 scripts/model_compare.py $(VIEWS_CHECK) --corners $(VIEWS_COMPARE_CORNERS) > $(VIEWS_CHECK)/compare.txt; \
 	status=$$?; cat $(VIEWS_CHECK)/compare.txt; exit $$status
+
+# The table that the integration notes include, from the tables of the last
+# views-compare (make model-table RUN=flow6).
+MODEL_TABLE ?= doc/model_compare.rst
+model-table:
+	@test -n "$(RUN)" || { echo "model-table: name the run whose layout was compared, as in RUN=flow6"; exit 1; }
+	python3 scripts/model_compare.py $(VIEWS_CHECK) --corners $(VIEWS_COMPARE_CORNERS) --table $(MODEL_TABLE) --run $(RUN)
+
+# The comparison must reject the model that write_timing_model gives alone,
+# read as both the late and the early model of the slow corner, naming the
+# earliest arc of cb_valid, and a late model whose setup arc at rs_valid (rise)
+# is 1 ps short, naming that arc alone. Both reuse the flat tables of the slow
+# corner.
+VIEWS_COMPARE_BAD := $(VIEWS_CHECK)/compare_bad
+VIEWS_BAD_LIB = $(VIEWS_COMPARE_BAD)/$(1)/views/$(DESIGN_TOP)_$(LIB_CORNER)_$(2).lib
+views-compare-bad: $(VIEWS_CHECK)/flat_$(LIB_CORNER).pass
+	@rm -rf $(VIEWS_COMPARE_BAD)
+	@for case in frame shifted; do \
+	  mkdir -p $(VIEWS_COMPARE_BAD)/$$case/views $(VIEWS_COMPARE_BAD)/$$case/check; \
+	  ln -s $(abspath $(VIEWS))/$(DESIGN_TOP).lef $(VIEWS_COMPARE_BAD)/$$case/views/$(DESIGN_TOP).lef; \
+	  cp $(VIEWS_CHECK)/ports_flat_$(LIB_CORNER).tsv $(VIEWS_COMPARE_BAD)/$$case/check/; \
+	done
+	@for bound in max min; do \
+	  sed 's/^library ($(DESIGN_TOP)_$(LIB_CORNER))/library ($(DESIGN_TOP)_$(LIB_CORNER)_'$$bound')/' \
+	    $(VIEWS)/model/$(DESIGN_TOP)_$(LIB_CORNER).lib > $(call VIEWS_BAD_LIB,frame,$$bound); \
+	done
+	@cp $(VIEWS)/$(DESIGN_TOP)_$(LIB_CORNER)_min.lib $(call VIEWS_BAD_LIB,shifted,min)
+	@awk '/^ *pin\(/ { port = ($$0 ~ /"rs_valid"/) } \
+	  port && /timing_type : setup_rising/ { setup = 1 } \
+	  port && setup && /rise_constraint/ { rise = 1 } \
+	  rise && /values\(/ { match($$0, /"[^"]*"/); value = substr($$0, RSTART + 1, RLENGTH - 2) - 1; \
+	    sub(/"[^"]*"/, "\"" sprintf("%.4f", value) "\""); setup = rise = 0; shifted++ } \
+	  { print } END { if (shifted != 1) exit 1 }' \
+	  $(VIEWS)/$(DESIGN_TOP)_$(LIB_CORNER)_max.lib > $(call VIEWS_BAD_LIB,shifted,max) \
+	  || { echo "VIEWS COMPARE BAD INPUT FAIL: no setup arc at rs_valid to shift"; exit 1; }
+	@status=0; \
+	for case in frame shifted; do \
+	  $(MAKE) --no-print-directory VIEWS=$(VIEWS_COMPARE_BAD)/$$case/views VIEWS_CHECK=$(VIEWS_COMPARE_BAD)/$$case/check \
+	    $(VIEWS_COMPARE_BAD)/$$case/check/model_$(LIB_CORNER).pass > $(VIEWS_COMPARE_BAD)/$$case.log 2>&1 \
+	    || { echo "VIEWS COMPARE BAD INPUT FAIL: the $$case model did not load"; status=1; continue; }; \
+	  if python3 scripts/model_compare.py $(VIEWS_COMPARE_BAD)/$$case/check --corners $(LIB_CORNER) \
+	      > $(VIEWS_COMPARE_BAD)/$$case.txt 2>&1; then \
+	    echo "VIEWS COMPARE BAD INPUT FAIL: the $$case model was accepted"; status=1; \
+	  else grep -E "^MODEL COMPARE FAIL" $(VIEWS_COMPARE_BAD)/$$case.txt; fi; \
+	done; \
+	grep -q "^MODEL UNSAFE $(LIB_CORNER) cb_valid cclk earliest" $(VIEWS_COMPARE_BAD)/frame.txt \
+	  || { echo "VIEWS COMPARE BAD INPUT FAIL: the earliest arc of cb_valid not named"; status=1; }; \
+	test "$$(grep -c '^MODEL UNSAFE' $(VIEWS_COMPARE_BAD)/shifted.txt)" = 1 \
+	  && grep -q "^MODEL UNSAFE $(LIB_CORNER) rs_valid rclk setup rise" $(VIEWS_COMPARE_BAD)/shifted.txt \
+	  || { echo "VIEWS COMPARE BAD INPUT FAIL: the shifted arc not named alone"; status=1; }; \
+	if [ $$status -eq 0 ]; then \
+	  echo "frame: $$(grep -c '^MODEL UNSAFE' $(VIEWS_COMPARE_BAD)/frame.txt) unsafe arcs, among them"; \
+	  grep -h "^MODEL UNSAFE $(LIB_CORNER) cb_valid cclk earliest" $(VIEWS_COMPARE_BAD)/frame.txt; \
+	  echo "shifted:"; grep -h "^MODEL UNSAFE" $(VIEWS_COMPARE_BAD)/shifted.txt; \
+	  echo "VIEWS COMPARE BAD INPUT PASS: the frame model and the shifted setup arc rejected"; fi; \
+	exit $$status
 
 # CLOCK TABLE
 # The table that the integration notes include, from the own clock check's tables

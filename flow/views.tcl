@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/views_sdc.tcl
+source flow/views_arcs.tcl
 set odb $::env(VIEWS_DB)
 set out $::env(VIEWS_DIR)
 set step $::env(VIEWS_STEP)
@@ -70,7 +71,11 @@ if {$step eq "layout"} {
 
 # TIMING MODEL PER CORNER
 # One corner per session: with several corners loaded, the fast model takes
-# the slow clock-to-output.
+# the slow clock-to-output. write_timing_model gives the pins, the arcs and the
+# load tables of the outputs, but it times without the derates and takes every
+# clock-to-output from the latest path. Its file is therefore only the frame
+# that scripts/model_bounds.py fills with the port arcs timed here, derates
+# included, into a late and an early model.
 if {$step eq "model"} {
   set corner $::env(VIEWS_CORNER)
   load_db $odb
@@ -79,8 +84,10 @@ if {$step eq "model"} {
   read_model_sdc $::env(VIEWS_MODEL_SDC) $::env(VIEWS_CLOCK_PORTS)
   set_propagated_clock [all_clocks]
 
-  write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib
-  puts "VIEWS model $corner: $out/${top}_$corner.lib, parasitics $parasitics"
+  file mkdir $out/model
+  write_timing_model -library_name ${top}_$corner -cell_name $top $out/model/${top}_$corner.lib
+  set arcs [write_port_arcs $out/model/ports_$corner.tsv flat]
+  puts "VIEWS model $corner: $out/model/${top}_$corner.lib, $arcs port arcs, parasitics $parasitics"
 }
 
 # MODE CONSTRAINTS

@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/views_sdc.tcl
+source flow/views_arcs.tcl
 set views $::env(VIEWS_DIR)
 set work $::env(VIEWS_CHECK_DIR)
 set load $::env(VIEWS_CHECK_LOAD)
@@ -21,59 +22,6 @@ proc read_spef_file {spef} {
   sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
   read_spef $spef
   sta::set_path_divider /
-}
-
-# PORT INTERFACES
-# Each port is timed against its clock at the pin: input and output delays of 0,
-# no uncertainty, so the slacks give the model's arcs directly.
-set interfaces {
-  samples  rclk   {rs_sample0[*] rs_sample1[*] rs_valid rs_sync} {}
-  bytes    cclk   {cb_ready} {cb_valid cb_data[*] cb_ta cb_first cb_last}
-  register regclk {reg_req reg_we reg_addr[*] reg_wdata[*]} {reg_ack reg_rdata[*]}
-}
-
-proc set_port_delays {} {
-  foreach {interface clock inputs outputs} $::interfaces {
-    if {[llength $inputs]} {
-      set_input_delay 0 -clock $clock [get_ports $inputs]
-    }
-    if {[llength $outputs]} {
-      set_output_delay 0 -clock $clock [get_ports $outputs]
-    }
-  }
-  set_clock_uncertainty -setup 0 [all_clocks]
-  set_clock_uncertainty -hold 0 [all_clocks]
-}
-
-# One line per port: setup and hold at an input, the latest and earliest
-# clock-to-output at an output, in ps from the clock edge at the pin. A port
-# that reaches no register is written with a dash.
-proc write_port_arcs {path label} {
-  set out [open $path w]
-  foreach {interface clock inputs outputs} $::interfaces {
-    set period [get_property [get_clocks $clock] period]
-    foreach port [get_ports $inputs] {
-      set name [get_full_name $port]
-      if {[llength [find_timing_paths -from $port]] == 0} {
-        puts $out "$label\t$interface\t$name\tinput\t-\t-"
-        continue
-      }
-      set setup [expr {$period - [get_property $port slack_max]}]
-      set hold [expr {-[get_property $port slack_min]}]
-      puts $out [format "%s\t%s\t%s\tinput\t%.2f\t%.2f" $label $interface $name $setup $hold]
-    }
-    foreach port [get_ports -quiet $outputs] {
-      set name [get_full_name $port]
-      if {[llength [find_timing_paths -to $port]] == 0} {
-        puts $out "$label\t$interface\t$name\toutput\t-\t-"
-        continue
-      }
-      set latest [expr {$period - [get_property $port slack_max]}]
-      set earliest [get_property $port slack_min]
-      puts $out [format "%s\t%s\t%s\toutput\t%.2f\t%.2f" $label $interface $name $latest $earliest]
-    }
-  }
-  close $out
 }
 
 # ABSTRACT
@@ -118,14 +66,19 @@ if {$load eq "abstract"} {
 }
 
 # TIMING MODEL PER CORNER
-# A small top instantiates the block from its abstract and its model alone.
+# A small top instantiates the block from its abstract and the corner's late and
+# early models alone, read as the max and min libraries of one corner.
 if {[regexp {^model_(\w+)$} $load -> corner]} {
   read_lef $::env(TECH_LEF)
   read_lef [view $top.lef]
-  read_liberty [view ${top}_$corner.lib]
-  set library [lindex [get_libs ${top}_$corner] 0]
-  if {$library eq ""} {
-    error "VIEWS CHECK $load: ${top}_$corner.lib holds no library ${top}_$corner"
+  set libraries {}
+  foreach {side bound} {max max min min} {
+    set library ${top}_${corner}_$bound
+    read_liberty -$side [view $library.lib]
+    if {[lindex [get_libs -quiet $library] 0] eq ""} {
+      error "VIEWS CHECK $load: $library.lib holds no library $library"
+    }
+    lappend libraries $library
   }
 
   set master [[ord::get_db] findMaster $top]
@@ -169,31 +122,33 @@ if {[regexp {^model_(\w+)$} $load -> corner]} {
 
   # Every abstract pin has a model pin and back. The model also lists the
   # supplies, as plain inputs, which the count reports.
-  set model_pins {}
-  foreach lib_pin [get_lib_pins ${top}_$corner/$top/*] {
-    set name [get_name $lib_pin]
-    if {[regexp {^(\w+)$} $name] && [dict exists $ports $name] && [lindex [dict get $ports $name] 1] >= 0} {
-      continue
+  foreach library $libraries {
+    set model_pins {}
+    foreach lib_pin [get_lib_pins $library/$top/*] {
+      set name [get_name $lib_pin]
+      if {[regexp {^(\w+)$} $name] && [dict exists $ports $name] && [lindex [dict get $ports $name] 1] >= 0} {
+        continue
+      }
+      lappend model_pins $name
     }
-    lappend model_pins $name
-  }
-  set missing {}
-  foreach name $lef_pins {
-    if {$name ni $model_pins} {
-      lappend missing $name
+    set missing {}
+    foreach name $lef_pins {
+      if {$name ni $model_pins} {
+        lappend missing $name
+      }
     }
-  }
-  set extra {}
-  foreach name $model_pins {
-    if {$name ni $lef_pins} {
-      lappend extra $name
+    set extra {}
+    foreach name $model_pins {
+      if {$name ni $lef_pins} {
+        lappend extra $name
+      }
     }
-  }
-  if {[llength $missing]} {
-    error "VIEWS CHECK $load: abstract pins without a model pin: $missing"
-  }
-  if {[lsort $extra] ni {{} {VDD VSS}}} {
-    error "VIEWS CHECK $load: model pins without an abstract pin: $extra"
+    if {[llength $missing]} {
+      error "VIEWS CHECK $load: abstract pins without a model pin in $library: $missing"
+    }
+    if {[lsort $extra] ni {{} {VDD VSS}}} {
+      error "VIEWS CHECK $load: model pins without an abstract pin in $library: $extra"
+    }
   }
 
   create_clock -name rclk -period 1176 [get_ports rclk]
@@ -201,11 +156,9 @@ if {[regexp {^model_(\w+)$} $load -> corner]} {
   create_clock -name regclk -period 5000 [get_ports regclk]
   set_propagated_clock [all_clocks]
   set_load 4 [all_outputs]
-  set_port_delays
-  write_port_arcs $work/ports_model_$corner.tsv model
-  set arcs [exec wc -l < $work/ports_model_$corner.tsv]
-  pass "${top}_$corner linked in ${top}_top, [llength $lef_pins] pins as in the abstract\
-    (the model adds [join [lsort $extra] ,] as inputs), $arcs port arcs timed"
+  set arcs [write_port_arcs $work/ports_model_$corner.tsv model]
+  pass "[join $libraries { and }] linked in ${top}_top, [llength $lef_pins] pins as in the abstract\
+    (the models add [join [lsort $extra] ,] as inputs), $arcs port arcs timed"
 }
 
 # NETLISTS
@@ -315,16 +268,13 @@ if {[regexp {^spef_(\w+)$} $load -> corner]} {
 }
 
 # FLAT TIMING OF THE PORTS
-# The same layout and extraction as the model of this corner, with the SDC read
-# as for the model. Once with its derates, as sign-off times, and once without.
+# The same layout and extraction as the models of this corner, with the SDC
+# read as for the models.
 if {[regexp {^flat_(\w+)$} $load -> corner]} {
   load_db $::env(VIEWS_DB)
   read_spef_file [view spef/$corner.spef]
-  read_model_sdc $::env(VIEWS_MODEL_SDC) $::env(VIEWS_CLOCK_PORTS) {set_input_delay set_output_delay}
+  read_model_sdc $::env(VIEWS_MODEL_SDC) $::env(VIEWS_CLOCK_PORTS)
   set_propagated_clock [all_clocks]
-  set_port_delays
-  write_port_arcs $work/ports_flat_$corner.tsv flat
-  unset_timing_derate
-  write_port_arcs $work/ports_flat_nominal_$corner.tsv flat_nominal
-  pass "$::env(VIEWS_DB) with spef/$corner.spef, [exec cat $work/ports_flat_$corner.tsv | wc -l] port arcs timed"
+  set arcs [write_port_arcs $work/ports_flat_$corner.tsv flat]
+  pass "$::env(VIEWS_DB) with spef/$corner.spef, $arcs port arcs timed"
 }

@@ -1,91 +1,163 @@
 #!/usr/bin/env python3
-"""Compare the port arcs of the Liberty models with flat timing of the layout, per
-interface and corner, from the tables that flow/views_check.tcl writes."""
+"""Judge every port arc of the Liberty models against flat timing of the layout,
+from the tables that flow/views_check.tcl writes, and fail on any arc where the
+model is better than flat timing."""
 
 import argparse
 import os
 import sys
 
-INTERFACES = ("samples", "bytes", "register")
-ARCS = (
-    ("input", 1, "setup", max),
-    ("input", 2, "hold", max),
-    ("output", 1, "clock to output, latest", max),
-    ("output", 2, "clock to output, earliest", min),
+# Liberty values carry 1e-4 ps and both sides are timed by the same OpenSTA in
+# single-precision floats, so an exact model differs from flat timing by a few
+# thousandths of a ps at most.
+TOLERANCE = 0.01
+
+INTERFACES = (
+    ("samples", ("rs_",)),
+    ("bytes", ("cb_",)),
+    ("register", ("reg_",)),
+    ("resets", ("rrst_n", "crst_n", "regrst_n")),
+    ("scan", ("scan_",)),
+)
+KINDS = (
+    ("setup", "setup"),
+    ("hold", "hold"),
+    ("latest", "clock to output, latest"),
+    ("earliest", "clock to output, earliest"),
 )
 
 
+class CompareError(Exception):
+    pass
+
+
+def interface_of(port):
+    for name, prefixes in INTERFACES:
+        if port.startswith(prefixes):
+            return name
+    return "other"
+
+
 def read_arcs(path):
+    if not os.path.isfile(path):
+        raise CompareError(f"no table {path}")
     arcs = {}
     with open(path) as handle:
-        for line in handle:
+        for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 6:
-                raise SystemExit(f"model_compare: unparsed line in {path}: {line.strip()}")
-            _, interface, port, direction, first, second = fields
-            if first == "-":
-                arcs[(interface, port)] = (direction, None, None)
-            else:
-                arcs[(interface, port)] = (direction, float(first), float(second))
+            if len(fields) != 7 or fields[3] not in dict(KINDS):
+                raise CompareError(f"unparsed line {number} of {path}: {line.strip()}")
+            _, port, clock, kind, rf, _, value = fields
+            key = (port, clock, kind, rf)
+            if key in arcs:
+                raise CompareError(f"{' '.join(key)} timed twice in {path}")
+            try:
+                arcs[key] = float(value)
+            except ValueError:
+                raise CompareError(f"unparsed line {number} of {path}: {line.strip()}")
     if not arcs:
-        raise SystemExit(f"model_compare: no arcs in {path}")
+        raise CompareError(f"no arcs in {path}")
     return arcs
+
+
+# Margin on the safe side: a model that asks more of the inputs, or gives the
+# outputs a wider window than flat timing, has a positive margin.
+def margin(kind, model, flat):
+    return flat - model if kind == "earliest" else model - flat
+
+
+def judge(folder, corners):
+    rows = []
+    faults = []
+    for corner in corners:
+        model = read_arcs(os.path.join(folder, f"ports_model_{corner}.tsv"))
+        flat = read_arcs(os.path.join(folder, f"ports_flat_{corner}.tsv"))
+        for key in sorted(set(flat) - set(model)):
+            faults.append(f"{corner} {' '.join(key)}: no arc in the model, flat {flat[key]:.2f}")
+        for key in sorted(set(model) - set(flat)):
+            faults.append(f"{corner} {' '.join(key)}: no arc in flat timing, model {model[key]:.2f}")
+
+        demanding = {}
+        least = {}
+        counts = {}
+        for key in sorted(set(model) & set(flat)):
+            port, clock, kind, rf = key
+            value = margin(kind, model[key], flat[key])
+            if value < -TOLERANCE:
+                faults.append(f"{corner} {port} {clock} {kind} {rf}: model {model[key]:.2f}, "
+                              f"flat {flat[key]:.2f}, {-value:.2f} ps better than flat")
+            group = (interface_of(port), kind)
+            counts[group] = counts.get(group, 0) + 1
+            least[group] = min(least.get(group, value), value)
+            sign = -1 if kind == "earliest" else 1
+            if group not in demanding or sign * flat[key] > sign * flat[demanding[group]]:
+                demanding[group] = key
+
+        for interface, _ in INTERFACES + (("other", ()),):
+            for kind, label in KINDS:
+                group = (interface, kind)
+                if group not in demanding:
+                    continue
+                key = demanding[group]
+                rows.append([corner, interface, label, str(counts[group]), f"{model[key]:.1f}", f"{flat[key]:.1f}",
+                             f"{round(least[group], 2) + 0.0:+.2f}", f"{key[0]} {key[3]}"])
+    return rows, faults
+
+
+def write_text(rows):
+    header = ["corner", "interface", "arc", "arcs", "model", "flat", "least margin", "worst port"]
+    widths = [max(len(cell) for cell in column) for column in zip(header, *rows)]
+    for row in [header] + rows:
+        print("MODEL " + "  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+
+
+def write_table(path, rows, run):
+    header = ["corner", "interface", "arc", "arcs", "model", "flat", "least margin", "worst port"]
+    table = [header] + [row[:7] + ["``{}`` {}".format(*row[7].split())] for row in rows]
+    widths = [max(len(cell) for cell in column) for column in zip(*table)]
+    rule = "  ".join("=" * width for width in widths)
+    with open(path, "w") as handle:
+        handle.write(f".. Generated by scripts/model_compare.py (make model-table RUN={run}); do not edit.\n\n")
+        handle.write(f"Run ``{run}``, in ps from the clock edge at the pin. Model and flat are the values of\n")
+        handle.write("the worst port (its transition at the port), and the least margin is the smallest of\n")
+        handle.write("model against flat timing on the safe side over every arc of the row.\n\n")
+        handle.write(rule + "\n")
+        for index, row in enumerate(table):
+            handle.write("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() + "\n")
+            if index == 0:
+                handle.write(rule + "\n")
+        handle.write(rule + "\n")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("folder", help="folder with ports_model_C.tsv, ports_flat_C.tsv and ports_flat_nominal_C.tsv")
-    parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
+    parser.add_argument("folder", help="folder with ports_model_C.tsv and ports_flat_C.tsv")
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--table", help="reStructuredText table to write")
+    parser.add_argument("--run", help="run named in the table")
     args = parser.parse_args()
 
-    rows = []
-    for corner in args.corners:
-        tables = {}
-        for kind in ("model", "flat", "flat_nominal"):
-            path = os.path.join(args.folder, f"ports_{kind}_{corner}.tsv")
-            if not os.path.isfile(path):
-                print(f"model_compare: no table {path}", file=sys.stderr)
-                print("MODEL COMPARE FAIL")
-                return 1
-            tables[kind] = read_arcs(path)
-        if set(tables["model"]) != set(tables["flat"]) or set(tables["model"]) != set(tables["flat_nominal"]):
-            print(f"model_compare: the model and flat tables of {corner} time different ports", file=sys.stderr)
-            print("MODEL COMPARE FAIL")
+    try:
+        rows, faults = judge(args.folder, args.corners)
+    except CompareError as error:
+        print(f"model_compare: {error}", file=sys.stderr)
+        print("MODEL COMPARE FAIL")
+        return 1
+
+    write_text(rows)
+    if args.table:
+        if not args.run:
+            print("model_compare: a table needs the run's name (--run)", file=sys.stderr)
             return 1
-
-        # A port that reaches no register must do so in every table.
-        untimed = sorted(port for (interface, port), value in tables["model"].items() if value[1] is None)
-        for kind in ("flat", "flat_nominal"):
-            other = sorted(port for (interface, port), value in tables[kind].items() if value[1] is None)
-            if other != untimed:
-                print(f"model_compare: untimed ports differ at {corner}: model {untimed}, {kind} {other}",
-                      file=sys.stderr)
-                print("MODEL COMPARE FAIL")
-                return 1
-        if untimed:
-            print(f"MODEL {corner}: no arc at {' '.join(untimed)}, in the model and flat")
-
-        for interface in INTERFACES:
-            for direction, index, arc, worst in ARCS:
-                ports = [port for (name, port), value in tables["model"].items()
-                         if name == interface and value[0] == direction and value[1] is not None]
-                if not ports:
-                    continue
-                values = {kind: [tables[kind][(interface, port)][index] for port in ports] for kind in tables}
-                differences = [model - flat for model, flat in zip(values["model"], values["flat"])]
-                nominal = [model - flat for model, flat in zip(values["model"], values["flat_nominal"])]
-                largest = max(differences, key=abs)
-                rows.append([corner, interface, arc, str(len(ports)),
-                             f"{worst(values['model']):.1f}", f"{worst(values['flat']):.1f}",
-                             f"{worst(values['model']) - worst(values['flat']):+.1f}", f"{largest:+.1f}",
-                             f"{max(nominal, key=abs):+.1f}"])
-
-    header = ["corner", "interface", "arc", "ports", "model", "flat", "worst, model - flat",
-              "largest per port", "against flat without derates"]
-    widths = [max(len(cell) for cell in column) for column in zip(header, *rows)]
-    for row in [header] + rows:
-        print("MODEL " + "  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
-    print("MODEL COMPARE DONE: ps from the clock edge at the pin, no uncertainty")
+        write_table(args.table, rows, args.run)
+    for fault in faults:
+        print(f"MODEL UNSAFE {fault}")
+    if faults:
+        print(f"MODEL COMPARE FAIL: {len(faults)} arcs of {' '.join(args.corners)} on the unsafe side of flat timing"
+              f" (tolerance {TOLERANCE} ps)")
+        return 1
+    print(f"MODEL COMPARE PASS: every arc of {' '.join(args.corners)} at or beyond flat timing"
+          f" (tolerance {TOLERANCE} ps)")
     return 0
 
 
