@@ -182,11 +182,13 @@ model-table:
 # The comparison must reject the model that write_timing_model gives alone,
 # read as both the late and the early model of the slow corner, naming the
 # earliest arc of cb_valid, and a late model whose setup arc at rs_valid (rise)
-# is 1 ps short, naming that arc alone. Both reuse the flat tables of the slow
-# corner.
+# is 1 ps short, naming that arc alone. Both reuse the flat table of the slow
+# corner from the last views-compare.
 VIEWS_COMPARE_BAD := $(VIEWS_CHECK)/compare_bad
 VIEWS_BAD_LIB = $(VIEWS_COMPARE_BAD)/$(1)/views/$(DESIGN_TOP)_$(LIB_CORNER)_$(2).lib
-views-compare-bad: $(VIEWS_CHECK)/flat_$(LIB_CORNER).pass
+views-compare-bad:
+	@test -s $(VIEWS_CHECK)/ports_flat_$(LIB_CORNER).tsv -a $(VIEWS_CHECK)/flat_$(LIB_CORNER).pass -nt $(VIEWS_DB) \
+	  || { echo "VIEWS COMPARE BAD INPUT FAIL: no flat table of $(VIEWS_DB) at $(LIB_CORNER); run make views-compare first"; exit 1; }
 	@rm -rf $(VIEWS_COMPARE_BAD)
 	@for case in frame shifted; do \
 	  mkdir -p $(VIEWS_COMPARE_BAD)/$$case/views $(VIEWS_COMPARE_BAD)/$$case/check; \
