@@ -200,3 +200,86 @@ Findings
      - The flow and func SDCs stop the fast clock at the pulse gate; the flow SDC cuts
        the inferred gating check on ``test_mode``.
      - controller unit bench; handoff simulation on the final netlist; clock tree check
+
+Release 1.1
+-----------
+
+The ``TA_BYTES`` section of :doc:`interface` and the ECO plan (:doc:`eco`) were read
+before the RTL by one reader who had only the requirements, the specification and the
+plan, working cases through them. Every fault found is below. The reader also worked
+through the cases that hold as first written: early ends at every position of a
+sector and of its held entry, an overflow on a held entry, a dropped sector before a
+good one, sectors at the minimum spacing, ``rrst_n`` in each cycle around the closing
+write, a read in the update cycle and either side of it, and the 13-bit width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - ``crst_n`` falls just before the edge that ends the closing entry's write cycle.
+       The ready level falls with the direct reset inside the setup window of the count
+       flops, which loaded on the FIFO write enable, and the register file copies a mix
+       of old and new bits.
+     - serious
+     - The count and its done pulse are enabled by the write side's synchronous reset,
+       never by the ready level. The specification states that such a read returns the
+       previous or the new count.
+     - unit bench of the write side and register file (``crst_n`` in each cycle around
+       the closing entry)
+   * - E2
+     - The update cycle is internal, and the sector latency and the request
+       synchronizer leave the top-level testbench no rule for a read near a sector end.
+     - serious
+     - Stated at the ports: without a reset between, ``TA_BYTES`` equals the ``cb_ta``
+       bytes from ``cb_first`` to ``cb_last`` and is in place before that ``cb_last``;
+       a read during a completion may return either count. The update cycle itself is
+       checked at cycle level.
+     - bench (reads after each delivered sector); register file unit bench (read in the
+       update cycle)
+   * - E3
+     - The sweep removes the 1.0 gates of the changed read data bits, and the frozen
+       placement check fails on every removed start cell.
+     - serious
+     - The ECO lists the removed cells, and the 1.1 sign-off configuration excepts them
+       with that reason.
+     - signoff ``frozen`` on the 1.1 layout
+   * - E4
+     - A sweep of every cell without a load would also take the tree's dummy loads, the
+       tap cells and the drivers of output ports.
+     - serious
+     - The sweep starts only from the pins that the ECO disconnects, counts a port as a
+       load, and stops at registers, SRAMs, clock nets and cells without outputs.
+     - signoff ``frozen`` (clock_tree) and ``drc`` on the 1.1 layout
+   * - E5
+     - Nearest-chain stitching puts all 27 new flops, which lie near x = 150 to 160 um,
+       into one chain: 199 flops against 172 (15.7%).
+     - serious
+     - Each chain takes at most two new flops, and every chain's length and parity is
+       written again after the stitch.
+     - own scan check (chain lengths, shift through all 32 chains on the 1.1 netlist)
+   * - E6
+     - The cone of ``TA_BYTES`` has new registers among its leaves, which the plan
+       joined only to 1.0 registers.
+     - minor
+     - New registers are created first, and each leaf is joined to the 1.0 register of
+       its name or to the new one.
+     - the ECO stage (it stops on a leaf it cannot join)
+   * - E7
+     - The first sector after a ``crst_n`` reset can be dropped while the read side is
+       not yet ready, which the table's reason did not name.
+     - minor
+     - The specification names both causes of a whole drop and the window after the
+       release.
+     - bench ``reset_cclk`` (framing after the reset, as in 1.0)
+   * - E8
+     - Several rules of the register were stated up to four times.
+     - minor
+     - Each rule is stated once: the outcomes in the table of the TA byte count
+       section, the reset value in the register table, the mechanism in the plan.
+     - none needed

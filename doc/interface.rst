@@ -101,7 +101,7 @@ addr     name              access  fields
 0x009    DROP_COUNT        ro      [15:0] sectors dropped whole, saturating; any write
                                    clears it
 0x00A    TA_BYTES          ro      [12:0] TA-flagged bytes of the last completed sector;
-                                   reset 0; writes are ignored (release 1.1)
+                                   reset 0 (release 1.1)
 0x00F    ID                ro      0x52434402 (release 1.0 read 0x52434401)
 0x100+n  NORMAL_TARGET[n]  rw      [8:0] ideal value n of the normal target, n = 0 to 31;
                                    reads sign-extended to 32 bits; reset 0
@@ -136,7 +136,7 @@ on the bytes that are written into the FIFO, not on those delivered at the byte 
 A sector is completed when the FIFO entry that carries its ``last`` byte is written, and
 the register takes the sector's count in the rclk cycle after that write. It then holds
 until the next sector is completed. The count never exceeds 4,096, so it needs no
-saturation.
+saturation. A write to ``TA_BYTES`` is acknowledged and has no effect.
 
 ==========================================  ==============================================
 sector outcome                              ``TA_BYTES`` after it
@@ -145,7 +145,7 @@ normal end after ``SECTOR_BYTES`` bytes      flagged bytes among all its bytes
 early end by a sync, a gap close or the      flagged bytes among its complete bytes, the
 clearing of ``ENABLE``                       last of which carries ``last``
 early end with no complete byte              unchanged, since nothing is written
-dropped whole (two entries not free)         unchanged
+dropped whole                               unchanged
 cut by FIFO overflow                         flagged bytes among the bytes written, up to
                                              and including the closing entry
 cut by ``rrst_n``                            0, until the next sector is completed
@@ -153,11 +153,25 @@ cut by ``crst_n`` alone                      unchanged, since the write side dro
                                              sector without a closing entry
 ==========================================  ==============================================
 
-A sector whose closing entry has been written counts, even if a ``crst_n`` reset then
-clears the FIFO before its bytes reach the byte port. A sync that is ignored because it
-comes less than 256 beats after the previous one does not end the sector. ``TA_BYTES``
-takes part in no other function; it is 0 after ``rrst_n`` and a write to it is
-acknowledged and has no effect.
+A sector is dropped whole when two FIFO entries are not free at its first write, or when
+the read side is not ready yet. The second case covers a sector whose first entry comes
+within a few cycles after a ``crst_n`` reset ends: the write side is ready 4 rclk edges
+after the release, and it sees the read side ready about 4 cclk edges plus 2 rclk edges
+after it. A sync that is ignored, because it comes less than 256 beats after the previous
+one, does not end the sector.
+
+Seen from the ports, without a reset in between, ``TA_BYTES`` equals the number of
+bytes with ``cb_ta`` high from a sector's ``cb_first`` to its ``cb_last``. The count is
+in place before that ``cb_last`` is presented, so a read requested after it returns the
+sector's count unless a later sector has been completed by then. A read requested while
+a sector is being completed may return the previous or the new count.
+
+A ``crst_n`` reset that asserts while a closing entry is presented can meet the
+write side in either of two cycles. The count and its done pulse are taken under the
+synchronous reset of the write side, which follows the assertion by two rclk edges.
+A closing entry presented before that counts, even if the direct reset has already
+stopped its write into the FIFO, and a ``TA_BYTES`` read then returns the previous or
+the new count, never another value.
 
 Resets alone
 ------------
@@ -166,15 +180,14 @@ Resets alone
 reset          effect
 =============  ======================================================================
 ``rrst_n``     Clears the data path, the register file (every register to its reset
-               value, ``TA_BYTES`` to 0) and both FIFO sides. ``cb_valid`` falls at
-               once. The sector in progress is lost. A register request taken by the front end during or
+               value) and both FIFO sides. ``cb_valid`` falls at once. The sector
+               in progress is lost. A register request taken by the front end during or
                before the reset waits: the acknowledge level is held low while the
                rclk domain is in reset, even with rclk stopped, and the request is
                carried out once the reset has ended.
 ``crst_n``     Clears both FIFO sides and the byte port. ``cb_valid`` falls at once.
                The write side drops the entries of the sector in progress and resumes
-               at the next sector start. The data path and the registers run on, and
-               ``TA_BYTES`` keeps its value.
+               at the next sector start. The data path and the registers run on.
 ``regrst_n``   Clears the register front end only. ``reg_ack`` stays low. The rclk
                side drops its acknowledge when it sees the request fall, and a new
                request is taken only after that. A request cut by the reset may or

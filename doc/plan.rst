@@ -260,12 +260,11 @@ Every sector that reaches the byte port therefore starts with ``first`` and ends
 
 The write side also counts the TA-flagged bytes of the sector that it is writing
 (release 1.1). The count restarts with the sector's first entry and adds the flagged
-bytes among the valid bytes of each entry written. The entry written with ``last``, the
-closing entry of an overflow included, completes the sector: in the next cycle the
-register file copies the count into ``TA_BYTES``. The copy is a register of the
-register file, so only ``rrst_n`` clears it, and a ``crst_n`` reset, which clears the
-write side, leaves it as it was. Entries that are not written (a dropped sector, the
-rest of a sector after an overflow) are not counted.
+bytes among the valid bytes of each entry taken, and the entry with ``last`` raises a
+done pulse. In the next cycle the register file copies the count into ``TA_BYTES``,
+which only ``rrst_n`` clears. The count and the pulse are enabled by the write side's
+synchronous reset and not by its ready level, which falls with the direct reset at any
+time, so a ``crst_n`` reset can never leave a mix of old and new bits.
 
 Derived sizes
 -------------
