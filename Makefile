@@ -247,6 +247,7 @@ OWN_LAYOUT_DB    := $(FINAL).odb
 OWN_SCAN_NETLIST := $(FINAL).v
 include flow/views.mk
 include flow/own_checks.mk
+include flow/r1_1.mk
 
 # SIGN-OFF
 # The GDS is built, the sign-off command runs in full, then the hand-off views, their

@@ -1,0 +1,77 @@
+# RELEASE 1.1: FUNCTIONAL ECO ON THE 1.0 LAYOUT
+# The frozen RTL and the 1.0 stages stay as they are. The change is a pair of
+# patches in eco/r1.1, applied to a copy of the sources in build/r1.1/src.
+R11          := build/r1.1
+R11_SRC      := $(R11)/src
+R11_PATCHES  := eco/r1.1/rtl.patch eco/r1.1/tests.patch
+R11_COPIED   := rtl tb tests model
+
+.PHONY: r1.1-sources r1.1-synth
+$(R11_SRC)/.stamp: FORCE
+	@mkdir -p $(R11_SRC)
+	@{ sha256sum $(R11_PATCHES) $$(find $(R11_COPIED) -type f ! -name '*.pyc' | sort); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$@ changed"; fi
+
+$(R11_SRC)/.done: $(R11_SRC)/.stamp
+	rm -rf $(addprefix $(R11_SRC)/,$(R11_COPIED))
+	cp -r $(R11_COPIED) $(R11_SRC)/
+	for patch in $(R11_PATCHES); do patch -s -p1 -d $(R11_SRC) < $$patch || exit 1; done
+	touch $@
+
+r1.1-sources: $(R11_SRC)/.done
+
+# SYNTHESIS
+# The 1.1 RTL goes through the 1.0 synthesis script and settings.
+$(R11)/flow/1_synth.stamp: FORCE $(R11_SRC)/.done flow/synth.tcl
+	$(call write_stamp,$(wildcard $(R11_SRC)/rtl/*.sv) flow/synth.tcl,$(SYNTH_VARS))
+
+$(R11)/flow/1_synth.v: $(R11)/flow/1_synth.stamp | $(FLOW_LIB_DIR)/.done
+	BUILD_DIR=$(R11)/flow RTL_DIR=$(R11_SRC)/rtl /usr/bin/time -f "synth %e s %M kB" \
+	  $(YOSYS) -q -l $(R11)/flow/1_synth.log -c flow/synth.tcl
+
+r1.1-synth: $(R11)/flow/1_synth.v
+
+# LOGIC THAT DIFFERS
+# Endpoints whose cones differ in structure are proved equal or different one by
+# one, and the patch holds the new registers and the cones of those that differ.
+R11_FLOW     := $(R11)/flow
+R11_LIBS     := $(wildcard $(FLOW_LIB_DIR)/*_$(LIB_CORNER)_*.lib) $(MACRO_LIBS)
+ECO11_THREADS ?= 8
+
+$(R11_FLOW)/eco_patch.json: $(R11_FLOW)/1_synth.v $(B)/1_synth.v $(B)/7_eco.odb scripts/eco_diff.py
+	ECO_THREADS=$(ECO11_THREADS) $(PYTHON_EXE) scripts/eco_diff.py $(B)/1_synth.v $(R11_FLOW)/1_synth.v $(B)/7_eco.v \
+	  $@.new $(R11_FLOW)/eco_diff.rpt $(R11_LIBS)
+	mv $@.new $@
+
+
+# ECO ON THE 1.0 LAYOUT
+ECO11_ENV = ECO11_DIR=$(R11_FLOW) ECO11_START=$(B)/7_eco ECO11_START_DIR=$(B)
+
+$(R11_FLOW)/8_function_grt.odb: $(R11_FLOW)/eco_patch.json $(B)/7_eco.odb flow/eco_function.tcl $(LOAD_TCL) $(SDC_FILES)
+	$(ECO11_ENV) /usr/bin/time -f "eco11 %e s %M kB" $(OR_RUN) -log $(R11_FLOW)/8_function.log flow/eco_function.tcl
+
+# Each route attempt is a session of its own, as in the 1.0 ECO stage.
+$(R11_FLOW)/8_function.odb: $(R11_FLOW)/8_function_grt.odb flow/eco_function_route.tcl
+	rm -f $(R11_FLOW)/8_function_route*.log
+	@for attempt in 1 2 3; do \
+	  $(ECO11_ENV) ECO_ATTEMPT=$$attempt /usr/bin/time -f "eco11 route $$attempt %e s %M kB" \
+	    $(OR_RUN) -log $(R11_FLOW)/8_function_route$$attempt.log flow/eco_function_route.tcl && exit 0; \
+	  grep -q 'ERROR DRT-1231' $(R11_FLOW)/8_function_route$$attempt.log || exit 1; \
+	done; \
+	echo "ECO11 route stopped three times on pins without access points:"; \
+	sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/  \1/p' $(R11_FLOW)/8_function_route*.log; \
+	exit 1
+
+# The technology file counts its LEF paths from the DEF's folder.
+$(R11_FLOW)/klayout.lyt: $(R11_FLOW)/8_function.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(TECH_LEF) $(STD_LEFS) $(CLOCK_LEF) $(MACRO_LEFS) --reference-dir $(R11_FLOW)
+
+$(R11_FLOW)/8_function.gds: $(R11_FLOW)/8_function.odb $(R11_FLOW)/klayout.lyt
+	/usr/bin/time -f "gds %e s %M kB" $(KLAYOUT) -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(R11_FLOW)/8_function.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$(R11_FLOW)/8_function.tmp.gds -rd tech_file=$(R11_FLOW)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(R11_FLOW)/8_function_gds.log 2>&1 || { tail -20 $(R11_FLOW)/8_function_gds.log; exit 1; }
+	mv $(R11_FLOW)/8_function.tmp.gds $@
+
+.PHONY: r1.1-eco
+r1.1-eco: $(R11_FLOW)/8_function.gds
