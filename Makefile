@@ -254,11 +254,12 @@ include flow/r1_1.mk
 # loading check and the own checks on the final layout. Every step runs even when one before it
 # fails, and the target fails if any did.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which later
-# runs are compared with.
+# runs are compared with. make signoff signs off release 1.1 (flow/r1_1.mk), and
+# signoff-r1.0 the 1.0 layout that it starts from.
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS  ?=
-.PHONY: signoff
-signoff: $(FINAL).gds
+.PHONY: signoff signoff-r1.0
+signoff-r1.0: $(FINAL).gds
 	@status=0; \
 	signoff run signoff/lakina_rcd.toml -D flow=$(B) -D layout=$(FINAL) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \

@@ -186,6 +186,11 @@ foreach inst $added {
   if {!$placed([$inst getName])} { error "ECO11: no place found for [$inst getName]" }
 }
 
+# Cell names hold bus brackets, which the timer's patterns would read as a range.
+proc eco_cells {insts} {
+  return [get_cells [lmap inst $insts {string map {[ \\[ ] \\]} [$inst getName]}]]
+}
+
 proc eco_legalize {} {
   global block start_master
   set locked {}
@@ -200,7 +205,7 @@ proc eco_legalize {} {
     $inst setPlacementStatus PLACED
   }
 }
-set_placement_padding -instances [get_cells [lmap inst $added {$inst getName}]] -left 1 -right 1
+set_placement_padding -instances [eco_cells $added] -left 1 -right 1
 eco_legalize
 
 # CLOCKS OF THE NEW REGISTERS
@@ -219,7 +224,7 @@ proc eco_leaf_nets {net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} { continue }
       set master [[$iterm getInst] getMaster]
-      if {[$master isSequential] || [$master isBlock]} {
+      if {[regexp {^(DFF|SDF)} [$master getName]]} {
         set has_sink 1
       } elseif {[regexp {^(BUF|CKBUF|HB)} [$master getName]]} {
         foreach output [[$iterm getInst] getITerms] {
@@ -343,15 +348,17 @@ close $channel
 
 # REPAIR
 # Only the new cells and nets may change: every 1.0 cell is kept as it is.
-set_dont_touch [get_cells [lmap name [array names start_master] {
-  expr {[$block findInst $name] eq "NULL" ? [continue] : $name}
-}]]
+foreach inst [$block getInsts] {
+  if {[info exists start_master([$inst getName])]} { $inst setDoNotTouch 1 }
+}
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-unset_dont_touch [get_cells *]
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -361,7 +368,7 @@ foreach inst [$block getInsts] {
     error "ECO11: 1.0 cell $name was resized"
   }
 }
-set_placement_padding -instances [get_cells [lmap inst $changed {$inst getName}]] -left 1 -right 1
+set_placement_padding -instances [eco_cells $changed] -left 1 -right 1
 eco_legalize
 set_placement_padding -global -left 0 -right 0
 

@@ -75,3 +75,21 @@ $(R11_FLOW)/8_function.gds: $(R11_FLOW)/8_function.odb $(R11_FLOW)/klayout.lyt
 
 .PHONY: r1.1-eco
 r1.1-eco: $(R11_FLOW)/8_function.gds
+
+# SIGN-OFF OF 1.1
+# The same steps as the 1.0 sign-off, on the ECO's layout, with the views and the own
+# checks in build/r1.1.
+R11_FINAL := $(R11_FLOW)/8_function
+VIEWS_JOBS ?= 4
+R11_CHECK_ARGS = FINAL=$(R11_FINAL) VIEWS=$(R11_FLOW)/views VIEWS_CHECK=$(R11_FLOW)/views_check OWN=$(R11)/own \
+                 OWN_BUILD=$(R11_FLOW)
+
+signoff: $(R11_FINAL).gds
+	@status=0; \
+	signoff run signoff/lakina_rcd_r1_1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory $(R11_CHECK_ARGS) views || status=1; \
+	$(MAKE) --no-print-directory -k -j $(VIEWS_JOBS) $(R11_CHECK_ARGS) views-check views-check-bad || status=1; \
+	{ $(MAKE) --no-print-directory -j $(VIEWS_JOBS) $(R11_CHECK_ARGS) views-compare \
+	  && $(MAKE) --no-print-directory $(R11_CHECK_ARGS) views-compare-bad; } || status=1; \
+	$(MAKE) --no-print-directory -k $(R11_CHECK_ARGS) own-checks || status=1; \
+	exit $$status

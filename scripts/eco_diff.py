@@ -4,7 +4,7 @@
 usage: eco_diff.py OLD_SYNTH NEW_SYNTH LAYOUT_NETLIST PATCH_JSON REPORT [LIBERTY ...]
 """
 import json
-import multiprocessing
+from concurrent.futures import ThreadPoolExecutor
 import os
 import re
 import subprocess
@@ -302,7 +302,7 @@ def run_proof(arguments):
     workdir, label = arguments
     script = 'read_rtlil cells.il\nread_verilog %s.v\nflatten\n' % label
     script += 'miter -equiv -flatten -make_assert gold gate miter\n'
-    script += 'hierarchy -top miter\nsat -verify -prove-asserts -enable_undef miter\n'
+    script += 'hierarchy -top miter\nsat -verify -prove-asserts miter\n'
     with open(os.path.join(workdir, label + '.ys'), 'w') as handle:
         handle.write(script)
     result = subprocess.run(['yosys', '-q', '-s', label + '.ys'], cwd=workdir,
@@ -381,8 +381,8 @@ def main():
         write_proof(old, new, library, old_ends[key], net, workdir, label)
         labels[label] = key
     print('eco_diff: %d endpoints differ in structure, proving them on %d processes' % (len(labels), THREADS))
-    with multiprocessing.Pool(THREADS) as pool:
-        verdicts = dict(pool.map(run_proof, [(workdir, label) for label in labels], chunksize=8))
+    with ThreadPoolExecutor(THREADS) as pool:
+        verdicts = dict(pool.map(run_proof, [(workdir, label) for label in labels]))
     for label, key in labels.items():
         equal = verdicts[label]
         if equal is None:
