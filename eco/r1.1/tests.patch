@@ -706,7 +706,7 @@ diff -ruN a/tb/lakina_rcd_tb.sv b/tb/lakina_rcd_tb.sv
    endtask
  
    task automatic run_marks();
-@@ -1081,11 +1327,31 @@
+@@ -1081,14 +1327,35 @@
      wait_play_done();
      wait_delivered();
      wait_not_busy();
@@ -738,7 +738,11 @@ diff -ruN a/tb/lakina_rcd_tb.sv b/tb/lakina_rcd_tb.sv
    endtask
  
    task automatic run_delays();
-@@ -1123,6 +1389,7 @@
++    int syncs;
+     logic [31:0] value;
+     logic [31:0] window;
+     logic [31:0] extend;
+@@ -1123,6 +1390,7 @@
          fail($sformatf("%s: BUSY fell before the ignored writes were checked", seg_name));
        wait_delivered();
        wait_not_busy();
@@ -746,15 +750,46 @@ diff -ruN a/tb/lakina_rcd_tb.sv b/tb/lakina_rcd_tb.sv
        check_status(seg_status[13:8]);
  
        // restart with the new delay, no reset
-@@ -1133,6 +1400,7 @@
+@@ -1133,7 +1401,38 @@
      end
      wait_delivered();
      wait_not_busy();
 +    check_ta_bytes(seg_name);
      check_status(seg_status[13:8]);
++
++    // Segment 2 again up to its third sync, with the byte port held, so that both sectors
++    // wait in the buffer with their closing entries written. A crst_n then clears the
++    // buffer, and TA_BYTES keeps the count of the second sector.
++    reg_write(CTRL, 32'h0);
++    wait_not_busy();
++    load_segment(2);
++    apply_regs(1);
++    syncs = 0;
++    for (int i = 0; i < seg_lines && syncs < 3; i++)
++      if (stim_mem[i][17:16] == 2'b11) begin
++        syncs++;
++        if (syncs == 3)
++          stim_mem[i] = 20'h80000;
++      end
++    ready_mode = 2;
++    start_play(0);
++    wait_play_done();
++    wait_not_busy();
++    #500.0;
++    reg_expect(TA_BYTES, sec_ta[1], "delays, port held: TA_BYTES");
++    cmp_on = 0;
++    assert_resets(0, 1, 0);
++    #8.0;
++    crst_n = 1'b1;
++    ready_mode = 0;
++    #500.0;
++    reg_expect(TA_BYTES, sec_ta[1], "delays, crst_n after the closing entries: TA_BYTES");
++    ta_want = sec_ta[1];
++    ta_known = 1;
    endtask
  
-@@ -1310,16 +1578,16 @@
+   // TEST MODES
+@@ -1310,16 +1609,16 @@
  
    task automatic run_regs();
      logic [31:0] value;
@@ -774,7 +809,7 @@ diff -ruN a/tb/lakina_rcd_tb.sv b/tb/lakina_rcd_tb.sv
        reg_write(unmapped[i], 32'hFFFF_FFFF);
        reg_expect(unmapped[i], 32'h0, "unmapped address");
      end
-@@ -1343,6 +1611,8 @@
+@@ -1343,6 +1642,8 @@
      reg_expect(STATUS, 32'h0, "STATUS after writing ones");
      reg_write(DROP_COUNT, 32'hFFFF_FFFF);
      reg_expect(DROP_COUNT, 32'h0, "DROP_COUNT after a write");
@@ -783,7 +818,7 @@ diff -ruN a/tb/lakina_rcd_tb.sv b/tb/lakina_rcd_tb.sv
  
      // clamps and unused bits, each written and read back to back
      begin
-@@ -1522,6 +1792,7 @@
+@@ -1522,6 +1823,7 @@
      reg_expect(CTRL, 32'h0, "CTRL after rrst_n");
      reg_expect(SECTOR_BYTES, 32'd512, "SECTOR_BYTES after rrst_n");
      reg_expect(DELAY, 32'd50, "DELAY after rrst_n");
@@ -791,7 +826,7 @@ diff -ruN a/tb/lakina_rcd_tb.sv b/tb/lakina_rcd_tb.sv
  
      // rclk stopped and rrst_n asserted at points across one register handshake
      for (int k = 0; k < 24; k++) begin
-@@ -1588,6 +1859,33 @@
+@@ -1588,6 +1890,33 @@
      apply_regs(1);
      start_play(0);
      finish_segment();
@@ -825,7 +860,7 @@ diff -ruN a/tb/lakina_rcd_tb.sv b/tb/lakina_rcd_tb.sv
    endtask
  
    task automatic run_reset_cclk();
-@@ -1629,9 +1927,43 @@
+@@ -1629,9 +1958,43 @@
      wait_play_done();
      wait_delivered();
      wait_not_busy();
@@ -869,7 +904,7 @@ diff -ruN a/tb/lakina_rcd_tb.sv b/tb/lakina_rcd_tb.sv
    endtask
  
    task automatic run_reset_reg();
-@@ -1894,6 +2226,9 @@
+@@ -1894,6 +2257,9 @@
      edge_reset = 0;
      valid_seen = 0;
      bytes_total = 0;
@@ -968,11 +1003,10 @@ diff -ruN a/tests/unit/infra/fifo_tb.sv b/tests/unit/infra/fifo_tb.sv
 diff -ruN a/tests/unit/infra/regs_tb.sv b/tests/unit/infra/regs_tb.sv
 --- a/tests/unit/infra/regs_tb.sv
 +++ b/tests/unit/infra/regs_tb.sv
-@@ -74,6 +74,20 @@
-   logic        serving;
+@@ -77,6 +77,20 @@
+   assign events_at_write = fire_at_write & {6{serving & current_we & (current_addr == ADDR_STATUS)}};
+   assign drop_pulse = events[5] | events_at_write[5] | (drop_at_clear & serving & current_we & (current_addr == ADDR_DROP_COUNT));
  
-   assign serving = dut.u_file.serve & rst_n & current_valid;
-+
 +  // TA byte count from the FIFO write side: a pulse at any cycle, or one placed exactly
 +  // in the serve cycle of a read of TA_BYTES.
 +  logic        ta_done;
@@ -986,9 +1020,10 @@ diff -ruN a/tests/unit/infra/regs_tb.sv b/tests/unit/infra/regs_tb.sv
 +  assign ta_serve_fire = ta_at_serve & serving & ~current_we & (current_addr == ADDR_TA_BYTES);
 +  assign ta_done = ta_pulse | ta_serve_fire;
 +  assign ta_count = ta_serve_fire ? ta_serve_value : ta_value;
-   assign events_at_write = fire_at_write & {6{serving & current_we & (current_addr == ADDR_STATUS)}};
-   assign drop_pulse = events[5] | events_at_write[5] | (drop_at_clear & serving & current_we & (current_addr == ADDR_DROP_COUNT));
- 
++
+   rcd_regs dut (
+     .reg_clk          (regclk),
+     .regrst_n         (regrst_n),
 @@ -114,7 +128,9 @@
      .st_sync_ignored  (events[2] | events_at_write[2]),
      .st_mark_full     (events[3] | events_at_write[3]),
@@ -1049,15 +1084,6 @@ diff -ruN a/tests/unit/infra/regs_tb.sv b/tests/unit/infra/regs_tb.sv
      end
    end
  
-@@ -332,7 +369,7 @@
- 
-   // TESTS
-   bit [11:0] mapped [] = '{ADDR_CTRL, ADDR_SECTOR_BYTES, ADDR_TA_WINDOW, ADDR_TA_EXTEND, ADDR_TA_THRESH,
--                           ADDR_GAP_LIMIT, ADDR_DELAY, ADDR_STATUS, ADDR_DROP_COUNT, ADDR_ID};
-+                           ADDR_GAP_LIMIT, ADDR_DELAY, ADDR_STATUS, ADDR_DROP_COUNT, ADDR_TA_BYTES, ADDR_ID};
- 
-   task automatic read_all(string where);
-     foreach (mapped[i])
 @@ -550,6 +587,92 @@
      read_all("after the first-cycle accesses");
    endtask
@@ -1170,6 +1196,15 @@ diff -ruN a/tests/unit/infra/regs_tb.sv b/tests/unit/infra/regs_tb.sv
 diff -ruN a/tests/unit/infra/run.sh b/tests/unit/infra/run.sh
 --- a/tests/unit/infra/run.sh
 +++ b/tests/unit/infra/run.sh
+@@ -1,7 +1,7 @@
+ #!/usr/bin/env bash
+ # Unit benches of the clock controller, output FIFO and register block.
+ #   tests/unit/infra/run.sh          every run, fails unless each ends in BENCH PASS
+-#   tests/unit/infra/run.sh bad      each planted RTL fault must make its run fail
++#   tests/unit/infra/run.sh bad      each planted RTL fault and each bad bench input must make its run fail
+ set -u
+ ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
+ HERE=$ROOT/tests/unit/infra
 @@ -56,6 +56,8 @@
    "+test=stopped"
    "+test=resets"
