@@ -860,7 +860,7 @@ diff -ruN a/tb/lakina_rcd_tb.sv b/tb/lakina_rcd_tb.sv
    endtask
  
    task automatic run_reset_cclk();
-@@ -1629,9 +1958,43 @@
+@@ -1629,9 +1958,46 @@
      wait_play_done();
      wait_delivered();
      wait_not_busy();
@@ -884,6 +884,9 @@ diff -ruN a/tb/lakina_rcd_tb.sv b/tb/lakina_rcd_tb.sv
 +    // With cb_ready high, cb_valid low means that the write side is at most two entries
 +    // beyond the bytes delivered. The closing entry is then at least ten entries away,
 +    // 190 ns at full rate, so the reset cuts the sector before it is written.
++    if (cur_n > 16)
++      fail($sformatf("%s: first gap after %0d bytes, too close to the closing entry", seg_name, cur_n));
++    $display("%0.1f ns %s: crst_n after %0d bytes", $realtime, seg_name, cur_n);
 +    assert_resets(0, 1, 0);
 +    ta_known = 1;
 +    #8.0;
@@ -904,7 +907,7 @@ diff -ruN a/tb/lakina_rcd_tb.sv b/tb/lakina_rcd_tb.sv
    endtask
  
    task automatic run_reset_reg();
-@@ -1894,6 +2257,9 @@
+@@ -1894,6 +2260,9 @@
      edge_reset = 0;
      valid_seen = 0;
      bytes_total = 0;
