@@ -230,8 +230,9 @@ write, a read in the update cycle and either side of it, and the 13-bit width.
      - The count and its done pulse are enabled by the write side's synchronous reset,
        never by the ready level. The specification states that such a read returns the
        previous or the new count.
-     - unit bench of the write side and register file (``crst_n`` in each cycle around
-       the closing entry)
+     - FIFO unit bench (``tests/unit/infra``): its reset runs check the count of every
+       done pulse. A ``crst_n`` edge placed inside the setup window is not simulated,
+       since zero-delay simulation cannot show it; the fix rests on the structure.
    * - E2
      - The update cycle is internal, and the sector latency and the request
        synchronizer leave the top-level testbench no rule for a read near a sector end.

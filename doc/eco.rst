@@ -52,12 +52,26 @@ netlist:
   and an undecided proof stops the ECO;
 * a 1.0 register with no 1.1 namesake is removed.
 
-Into the 1.0 database the script copies, for each new or changed endpoint, the 1.1
-cone down to its leaves, and each leaf is joined to the output net of the register,
-port or SRAM of the same name in the 1.0 layout. New flops are created under their
-register names. The endpoint's pin is then moved from its 1.0 net to the copied cone,
-and every cell left without a load is removed, repeatedly, until none is. The script
-records the cells added, removed and resized and the nets routed again.
+The copy is kept to the logic that differs. Walking each changed cone from its endpoint
+toward the leaves, the script looks for a frozen net that computes the same function:
+random words on the leaves give every net a signature, nets of equal signature are
+candidates, and a SAT proof decides each candidate. Nets whose signature is constant are
+not tried, since a rare decode would match many unrelated nets, and only frozen nets at
+most four cells from their leaves are taken. A deeper one ends a long chain of the
+frozen read mux, whose arrival would leave the patch no time. The walk stops at the
+first proved net, which is taken from the layout. The rest of the cone, the new
+registers and their cones are the patch.
+
+Synthesis mapped the read data cone for area wherever its own estimate left slack, and
+the frozen layout leaves the request-word paths little of their 1,176 ps bound. The
+patch is therefore mapped again by ABC with the synthesis script and a 100 ps target,
+so that it is mapped for delay alone, before it is copied. Each leaf is joined to the
+output net of the register, port or SRAM of the same name in the 1.0 layout, and the new
+flops are created first, so that the cones that read them can be joined. The
+endpoint's pin is then moved from its 1.0 net to the copied cone. Starting from the
+pins that were moved, every cell left without a load is removed, repeatedly. The sweep
+counts a port as a load and stops at registers, SRAMs, clock nets and cells without
+outputs. The script records the cells added and removed and the nets routed again.
 
 Frozen against 1.0
 ------------------
