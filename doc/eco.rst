@@ -89,10 +89,12 @@ Frozen against 1.0
   10% of the others. The chain list of the 1.1 netlist is written for the shift
   simulation, which runs through all 32 chains.
 * Timing repair after the change may add buffers on new nets and size new cells only.
-* Only the new and changed nets, and the nets of cells within two rows and 2 um of a new
-  cell, are routed again, with the route handling of the 1.0 ECO stage (a session per
-  attempt; after three stops on a pin without access the stage fails with the pins
-  named).
+* Only the new and changed nets are routed again: those of every new cell and those that
+  lost a pin to a removed cell or a moved endpoint, with the wires that the first route
+  left cut at a routing tile edge. The route handling is that of the 1.0 ECO stage: a
+  session per attempt, the nets of pins that an attempt names as without access are
+  routed again by the next, and after three such stops the stage fails with the pins
+  named.
 
 Sign-off
 --------

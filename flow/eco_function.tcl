@@ -30,7 +30,8 @@ remove_fillers
 global_route -start_incremental
 
 # NETS OF THE PATCH
-# A reference names a new net, an input port, or the output pin of a 1.0 cell.
+# A reference names a new net, a net of the layout, an input port, or the output
+# pin of a 1.0 cell.
 proc eco_net {reference} {
   global block new_nets
   if {[dict exists $reference net]} {
@@ -40,6 +41,11 @@ proc eco_net {reference} {
     }
     return $new_nets($name)
   }
+  if {[dict exists $reference existing]} {
+    set net [$block findNet [eco_db_name [dict get $reference existing]]]
+    if {$net eq "NULL"} { error "ECO11: no net [dict get $reference existing] in the layout" }
+    return $net
+  }
   if {[dict exists $reference port]} {
     set bterm [$block findBTerm [dict get $reference port]]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -47,7 +53,7 @@ proc eco_net {reference} {
     }
     return [$bterm getNet]
   }
-  set inst [$block findInst [dict get $reference inst]]
+  set inst [$block findInst [eco_db_name [dict get $reference inst]]]
   if {$inst eq "NULL"} { error "ECO11: no 1.0 cell [dict get $reference inst]" }
   set iterm [$inst findITerm [dict get $reference pin]]
   set net [$iterm getNet]
@@ -55,6 +61,11 @@ proc eco_net {reference} {
     error "ECO11: [dict get $reference inst]/[dict get $reference pin] drives no net"
   }
   return $net
+}
+
+# The database keeps bus brackets in names escaped, as the netlist writer does.
+proc eco_db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
 }
 
 proc eco_master {name} {
@@ -70,7 +81,7 @@ set added {}
 set new_flops {}
 foreach flop [dict get $patch flops] {
   set name [dict get $flop name]
-  set inst [odb::dbInst_create $block [eco_master [scan_twin [dict get $flop master]]] $name]
+  set inst [odb::dbInst_create $block [eco_master [scan_twin [dict get $flop master]]] [eco_db_name $name]]
   dict for {pin reference} [dict get $flop pins] {
     [$inst findITerm $pin] connect [eco_net $reference]
   }
@@ -90,10 +101,12 @@ foreach cell [dict get $patch cells] {
 # MOVED ENDPOINTS
 set orphans {}
 set moved_pins {}
+set touched {}
 foreach move [dict get $patch reconnect] {
-  set inst [$block findInst [dict get $move inst]]
+  set inst [$block findInst [eco_db_name [dict get $move inst]]]
   set iterm [$inst findITerm [dict get $move pin]]
-  lappend orphans [$iterm getNet]
+  lappend orphans [[$iterm getNet] getName]
+  dict set touched [[$iterm getNet] getName] 1
   $iterm disconnect
   $iterm connect [eco_net [dict get $move to]]
   lappend moved_pins "[dict get $move inst]/[dict get $move pin]"
@@ -114,9 +127,11 @@ proc eco_has_load {net} {
 }
 
 set removed {}
+# Nets are kept by name, as a net can be reached twice and is destroyed once.
 while {[llength $orphans] > 0} {
-  set net [lindex $orphans 0]
+  set net [$block findNet [lindex $orphans 0]]
   set orphans [lrange $orphans 1 end]
+  if {$net eq "NULL"} { continue }
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [eco_has_load $net]} { continue }
   set driver {}
   foreach iterm [$net getITerms] {
@@ -134,7 +149,10 @@ while {[llength $orphans] > 0} {
   if {!$dead} { continue }
   foreach iterm [$driver getITerms] {
     set input [$iterm getNet]
-    if {$input ne "NULL" && [$iterm isInputSignal]} { lappend orphans $input }
+    if {$input ne "NULL" && [$iterm isInputSignal]} {
+      lappend orphans [$input getName]
+      dict set touched [$input getName] 1
+    }
   }
   lappend removed [$driver getName]
   odb::dbInst_destroy $driver
@@ -186,9 +204,9 @@ foreach inst $added {
   if {!$placed([$inst getName])} { error "ECO11: no place found for [$inst getName]" }
 }
 
-# Cell names hold bus brackets, which the timer's patterns would read as a range.
+# Names come escaped from the database, so the timer reads brackets as characters.
 proc eco_cells {insts} {
-  return [get_cells [lmap inst $insts {string map {[ \\[ ] \\]} [$inst getName]}]]
+  return [get_cells [lmap inst $insts {$inst getName}]]
 }
 
 proc eco_legalize {} {
@@ -241,7 +259,7 @@ proc eco_leaf_nets {net} {
 
 set new_sinks {}
 foreach flop [dict get $patch flops] {
-  set inst [$block findInst [dict get $flop name]]
+  set inst [$block findInst [eco_db_name [dict get $flop name]]]
   set clock [dict get $flop clock]
   set root [eco_net $clock]
   set best {}
@@ -292,7 +310,7 @@ foreach line $chain_lines {
 }
 set chain_limit 2
 foreach inst $new_flops {
-  set name [$inst getName]
+  set name [scan_plain_name [$inst getName]]
   lassign [$inst getLocation] x y
   set x [expr {$x / double($dbu)}]
   set y [expr {$y / double($dbu)}]
@@ -313,8 +331,8 @@ foreach inst $new_flops {
   }
   if {$best eq {}} { error "ECO11: no rclk chain can take $name" }
   lassign $best index k
-  set before [$block findInst [lindex [lindex $chain_flops($index) $k] 0]]
-  set after [$block findInst [lindex [lindex $chain_flops($index) [expr {$k + 1}]] 0]]
+  set before [$block findInst [eco_db_name [lindex [lindex $chain_flops($index) $k] 0]]]
+  set after [$block findInst [eco_db_name [lindex [lindex $chain_flops($index) [expr {$k + 1}]] 0]]]
   set after_si [$after findITerm SI]
   set link [$after_si getNet]
   $after_si disconnect
@@ -346,18 +364,41 @@ foreach index [lsort -integer [array names chain_flops]] {
 }
 close $channel
 
+# Placed and stitched, before any repair
+write_db $out/8_function_placed.odb
+estimate_parasitics -placement
+puts "ECO11 placed, before repair"
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew} -digits 1
+
 # REPAIR
 # Only the new cells and nets may change: every 1.0 cell is kept as it is.
+# Nets driven by 1.0 cells are held too, new loads on them included, since the
+# resizer cannot buffer a net whose loads it may not touch (RSZ-3006).
 foreach inst [$block getInsts] {
   if {[info exists start_master([$inst getName])]} { $inst setDoNotTouch 1 }
 }
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} { continue }
+  set new_driver 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![info exists start_master([[$iterm getInst] getName])]} { set new_driver 1 }
+  }
+  if {!$new_driver} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 set changed {}
 foreach inst [$block getInsts] {
@@ -373,32 +414,23 @@ eco_legalize
 set_placement_padding -global -left 0 -right 0
 
 # WIRES TO ROUTE AGAIN
-# The nets of every new cell, and of the cells within 2 um and two rows of one, as
-# a new cell can take the access of a neighbour's pin.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set reach [expr {2 * $dbu}]
-set around {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![info exists start_master([$inst getName])]} { continue }
-  set box [$inst getBBox]
-  foreach new $changed {
-    set new_box [$new getBBox]
-    if {[$box xMax] >= [$new_box xMin] - $reach && [$box xMin] <= [$new_box xMax] + $reach
-        && [$box yMax] >= [$new_box yMin] - 2 * $row_height && [$box yMin] <= [$new_box yMax] + 2 * $row_height} {
-      lappend around $inst
-      break
-    }
-  }
-}
+# Only the nets that changed: those of every new cell, and those that lost a pin to
+# a removed cell or a moved endpoint. A pin left without access by a new neighbour
+# is handed to the next route attempt.
 set rerouted {}
-foreach inst [concat $changed $around] {
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} { continue }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    dict set rerouted [$net getName] 1
+    dict set touched [$net getName] 1
   }
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { continue }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  dict set rerouted $name 1
 }
 
 # Wires of the first route that end without extension on a routing tile edge are
