@@ -23,6 +23,7 @@ r1.1-sources: $(R11_SRC)/.done
 # SYNTHESIS
 # The 1.1 RTL goes through the 1.0 synthesis script and settings.
 $(R11)/flow/1_synth.stamp: FORCE $(R11_SRC)/.done flow/synth.tcl
+	@mkdir -p $(R11)/flow
 	$(call write_stamp,$(wildcard $(R11_SRC)/rtl/*.sv) flow/synth.tcl,$(SYNTH_VARS))
 
 $(R11)/flow/1_synth.v: $(R11)/flow/1_synth.stamp | $(FLOW_LIB_DIR)/.done
@@ -86,6 +87,7 @@ R11_CHECK_ARGS = FINAL=$(R11_FINAL) VIEWS=$(R11_FLOW)/views VIEWS_CHECK=$(R11_FL
 
 signoff: $(R11_FINAL).gds
 	@status=0; \
+	$(MAKE) --no-print-directory r1.1-frozen-check || status=1; \
 	signoff run signoff/lakina_rcd_r1_1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory $(R11_CHECK_ARGS) views || status=1; \
 	$(MAKE) --no-print-directory -k -j $(VIEWS_JOBS) $(R11_CHECK_ARGS) views-check views-check-bad || status=1; \
@@ -93,3 +95,14 @@ signoff: $(R11_FINAL).gds
 	  && $(MAKE) --no-print-directory $(R11_CHECK_ARGS) views-compare-bad; } || status=1; \
 	$(MAKE) --no-print-directory -k $(R11_CHECK_ARGS) own-checks || status=1; \
 	exit $$status
+
+# FROZEN TABLE
+# The [frozen] table of the 1.1 sign-off is committed. It must equal the one that
+# the ECO's record of changes gives, or the sign-off would except the wrong cells.
+$(R11_FLOW)/frozen.toml: $(R11_FLOW)/8_function_grt.odb scripts/frozen_table.py
+	$(PYTHON_EXE) scripts/frozen_table.py $(R11_FLOW)/eco_changes.txt $@
+
+.PHONY: r1.1-frozen-check
+r1.1-frozen-check: $(R11_FLOW)/frozen.toml
+	@cmp -s $< signoff/lakina_rcd_r1_1_frozen.toml || { \
+	  echo "signoff/lakina_rcd_r1_1_frozen.toml differs from the ECO's $<; copy it after review"; exit 1; }
