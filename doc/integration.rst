@@ -3,10 +3,32 @@ Integration notes
 
 Lakina-RCD is one flat hard block, ``lakina_rcd``, that sits between the equalizer and
 the sector decoder. These notes give the chip integrator what the block needs at its
-edge. Figures come from the final layout of run ``flow6`` (the frozen RTL of commit
-e549414, routed and then repaired by the ECO stage, ``build/flow/7_eco``) and from the
-sign-off run inside its ``make signoff`` (``signoff-flow6-eco``), both recorded in
-runs/. That run gave SIGNOFF PASS in func, shift and capture at SS, TT and FF.
+edge, for release 1.1. Release 1.1 is the release 1.0 layout (run ``flow6``, the frozen
+RTL of commit e549414, routed and repaired by its ECO stage) with the functional ECO of
+run ``eco11``, ``build/r1.1/flow/8_function``. Figures come from that layout and from the
+sign-off run inside its ``make signoff`` (``signoff-eco11``), both recorded in runs/,
+unless a figure names another run.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one read-only register for the drive firmware's defect log and a new
+``ID``. Nothing else changes at the ports or in the register map.
+
+=======  ==========  ======  ====================================================
+addr     name        access  fields
+=======  ==========  ======  ====================================================
+0x00A    TA_BYTES    ro      [12:0] TA-flagged bytes of the last completed sector
+0x00F    ID          ro      0x52434402 (0x52434401 in release 1.0)
+=======  ==========  ======  ====================================================
+
+The register is specified in :doc:`interface`, section TA byte count. The change went
+in as a functional ECO: every 1.0 cell that stays keeps its place, no pin moved, the
+outline is the same, and the clock tree keeps its cells and places, with the 27 new
+flops as its only new sinks. An integrator must reload every view of the block: the
+GDS, both netlists, the SPEF, the Liberty models, which are now a late and an early
+model per corner under new file names, the mode SDCs and the abstract. The abstract's
+pins and outline are unchanged, so a chip floorplan stays valid.
 
 Outline and pins
 ----------------
@@ -87,54 +109,29 @@ The earliest arrival at a register is the insertion less the skew.
 Timing model against flat timing
 --------------------------------
 
-The Liberty models were compared once with flat timing of the block on the same
-extraction (``make views-compare``). Each port was timed against its clock at the pin,
-with input and output delays of 0 and no uncertainty, in the model (a small top that
-instantiates the block) and in the flat layout with the model's SDC. The table gives
-the worst port of each interface, in ps from the clock edge at the pin, on the final
-layout of ``flow6``.
+Each corner has a late model, ``lakina_rcd_C_max.lib``, and an early model,
+``lakina_rcd_C_min.lib``. Both are flat timing of the final layout with the func
+SDC's derates and no uncertainty, each port against each clock at its pin, per
+transition. Setup and hold arcs are the same in both. The late model's
+clock-to-output is the latest flat arrival and the early model's the earliest.
+The arcs hold for the SDC's input driver (``BUFx4_ASAP7_75t_R``) and 4 fF of load.
 
-======  =========  =========================  =====  =====  ============
-corner  interface  arc                        model  flat   model - flat
-======  =========  =========================  =====  =====  ============
-SS      samples    setup                      -34.3  -13.5  -20.7
-SS      samples    hold                       127.0  145.5  -18.5
-SS      bytes      setup                      403.3  434.6  -31.3
-SS      bytes      hold                       -23.8  -8.8   -15.0
-SS      bytes      clock to output, latest    453.4  459.6  -6.1
-SS      bytes      clock to output, earliest  292.4  250.1  +42.3
-SS      register   setup                      400.4  425.9  -25.5
-SS      register   hold                       8.8    15.4   -6.6
-SS      register   clock to output, latest    223.1  219.2  +3.9
-SS      register   clock to output, earliest  202.3  168.5  +33.8
-FF      samples    setup                      -55.5  -41.8  -13.6
-FF      samples    hold                       123.1  135.1  -12.0
-FF      bytes      setup                      202.1  220.1  -18.0
-FF      bytes      hold                       15.4   24.2   -8.8
-FF      bytes      clock to output, latest    253.8  259.4  -5.6
-FF      bytes      clock to output, earliest  171.7  148.5  +23.2
-FF      register   setup                      189.4  202.8  -13.4
-FF      register   hold                       18.8   22.5   -3.7
-FF      register   clock to output, latest    119.4  119.2  +0.3
-FF      register   clock to output, earliest  110.8  93.4   +17.4
-======  =========  =========================  =====  =====  ============
+A top reads the late model as the max library and the early one as the min
+library of each corner (``read_liberty -corner C -max`` and ``-min``) and
+propagates its clocks. The models hold no port delays and no exception that names
+a port, so the chip restates the reset bounds and scan cuts. ``reg_wdata[31]``
+has no arc.
 
-Three differences matter at the chip:
+``make views-compare`` times every arc of both models in a small top and flat,
+and fails where a model is better than flat timing by more than 0.01 ps, or where
+an arc exists on one side only. ``make views-compare-bad`` must see it reject the
+model that ``write_timing_model`` gives alone and a setup arc 1 ps short.
 
-* Setup and hold arcs at the inputs leave out the 5% derates inside the block. They
-  equal flat timing without derates to within 0.1 ps, and they are up to 31 ps
-  (setup) and 22 ps (hold) better than flat timing with them.
-* The latest clock-to-output is within 7 ps of flat timing.
-* Each output has one clock-to-output table, taken from its latest path, so the model
-  also gives that value as the earliest arrival. The earliest flat arrival is up to
-  95 ps sooner at SS (``cb_valid``) and 45 ps sooner at FF. Hold at the decoder and the
-  register fabric must therefore be checked flat, or with that margin.
+.. include:: model_compare.rst
 
-We recommend flat timing of the boundary at chip sign-off (the logical netlist with the
-SPEF of each corner). A top that uses the model must propagate its clocks. With ideal
-clocks, OpenSTA moved the setup and hold checks at ``rs_valid`` by 212 and 270 ps, the
-model's shortest and longest clock tree path of rclk. ``reg_wdata[31]`` reaches no
-register and has no arc.
+Off 4 fF an output follows the driver's slope without derates, which can be off
+by up to 5% of the delay the load adds. An output loaded well above 4 fF, or an
+input driven slower than the SDC assumes, is timed flat.
 
 Test sequence
 -------------
@@ -190,14 +187,33 @@ most 0.44% (3.1 mV) on VDD and 0.76% (5.3 mV) on VSS up to those straps. Feeding
 straps at points rather than along their length raises the block's own drop, and that
 case was not analysed.
 
-The power behind the drop is 79.0 mW at TT. Sign-off puts 55.8 mW of it in the SRAMs,
-from the requirements' SRAM figures (1.5 mW per 128x64, 1.2 per 256x34, 0.5 per 64x28
-and 0.8 for the 32x46) and the kit's SRAM views. The activity is that of the top-level
-testbench's sustained workload, simulated on the final netlist for 22.9 us: the
-configuration written through the register port, then 16 back-to-back sectors of 256
-bytes with a sample pair on every rclk cycle and a baseline shift in four of them,
-with ``cb_ready`` held high. The power and the static drop are estimates, because they
-rest on those SRAM figures.
+The power behind the drop is 79.0 mW at TT on the testbench's sustained workload
+(``signoff-flow6-eco``): the configuration written through the register port, then 16
+back-to-back sectors of 256 bytes with a sample pair on every rclk cycle and a baseline
+shift in four of them, with ``cb_ready`` held high, simulated on the final netlist for
+22.9 us. Sign-off counts 55.8 mW of it in the 15 SRAMs, but only 17.2 mW of that are the
+requirements' SRAM figures. The sign-off command adds each given figure to the power
+that the kit's SRAM Liberty views already give the same instance. Those views charge
+1.345 pJ on every edge of an SRAM clock pin and 0.129 mW of leakage, whatever the size
+of the SRAM, which adds 38.6 mW, nearly all of it clock pin energy at 850 and 800 MHz.
+The SRAMs are therefore counted twice.
+
+==========  =====  ===================  ==================  =====================
+SRAM        count  requirements (mW)    kit views (mW)      sign-off total (mW)
+==========  =====  ===================  ==================  =====================
+128x64      8      12.0                 19.5                31.5
+256x34      2      2.4                  4.9                 7.3
+64x28       4      2.0                  9.7                 11.7
+32x46       1      0.8                  4.6                 5.4
+total       15     17.2                 38.6                55.8
+==========  =====  ===================  ==================  =====================
+
+For a chip power budget we use 40.4 mW: the 23.2 mW of standard cells and wires from
+the same run and the 17.2 mW that the requirements give for the SRAMs. The static drop
+above was analysed at the full 79.0 mW, so it is pessimistic. Both power figures are
+estimates, because they rest on the given SRAM figures and on the typical corner only.
+The release 1.1 change adds a few hundred cells on the register path and does not move
+these figures by more than the rounding (``signoff-eco11``).
 
 Clock controller simulation
 ---------------------------
@@ -244,14 +260,17 @@ file                                   made by
 ``spef/SS.spef``, ``TT``, ``FF``       ``extract_parasitics`` in the layout session; the kit
                                        has one set of extraction rules, so the three are
                                        the same file
-``lakina_rcd_SS.lib``, ``TT``, ``FF``  ``write_timing_model``, one session per corner, from
-                                       the func SDC without the clock ports' driving cell
+``lakina_rcd_SS_max.lib``, ``TT``,     late models: ``write_timing_model`` for pins and
+``FF``                                 tables, one session per corner, filled by
+                                       scripts/model_bounds.py with flat port arcs
+``lakina_rcd_SS_min.lib``, ``TT``,     early models from the same session
+``FF``
 ``sdc/func.sdc``, ``shift``,           ``write_sdc``, one session per mode, with the port
 ``capture``                            budgets resolved against the layout's clock arrival
 =====================================  =====================================================
 
 ``make views-check`` loads each view once, in a session of its own: the abstract in
-OpenROAD, the GDS in KLayout, each Liberty model with the abstract in a small top that
+OpenROAD, the GDS in KLayout, each corner's late and early model, read as max and min library, with the abstract in a small top that
 instantiates the block, both netlists linked against the kit's cells and the SRAM
 views, each mode SDC on the logical netlist with no unmatched object, and each SPEF on
 the logical netlist. The Liberty models list ``VDD`` and ``VSS`` as plain inputs, and

@@ -107,8 +107,9 @@ items below are improvements and known weaknesses, each with its reason.
 | model/ | bit-exact reference model in Python and its tests |
 | tests/ | case generator and cases, unit benches, scan, clock controller and four-state runs |
 | constraints/ | SDC for func, shift, capture and the implementation flow |
-| flow/ | Yosys and OpenROAD scripts, one per stage, the ECO stage, views and settings |
-| scripts/ | own checks: targets, clock tree and its table, scan chains, SLVT share, model comparison |
+| flow/ | Yosys and OpenROAD scripts, one per stage, the ECO stages, views and settings |
+| eco/ | release 1.1 as patches on the frozen RTL and tests, and its design description |
+| scripts/ | own checks (targets, clock tree and its table, scan chains, SLVT share, model comparison), the ECO's logic diff and frozen table |
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | table of runs and records of the runs that decided something |
@@ -117,8 +118,8 @@ items below are improvements and known weaknesses, each with its reason.
 
 The project needs the machine's `signoff` command (the sign-off of record: only
 SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD, Verilator 5, Icarus
-Verilog 13, Python 3 with numpy, KLayout with its Python module, and the ASAP7 platform
-in `$FLOW_HOME`.
+Verilog 13, Python 3 with numpy, KLayout with its Python module, GNU patch, and the
+ASAP7 platform in `$FLOW_HOME`.
 
 ## Commands
 
