@@ -7,6 +7,7 @@ OWN_LAYOUT_DB     ?= $(OWN_BUILD)/6_final.odb
 # targets therefore wait for.
 OWN_SCAN_NETLIST  ?= $(OWN_BUILD)/6_final.v
 OWN_SCAN_CHAINS   ?= $(OWN_BUILD)/scan_chains.txt
+OWN_FLOORPLAN_DB  ?= $(OWN_BUILD)/2_floorplan.odb
 OWN_CLOCK_DB      ?= $(OWN_LAYOUT_DB)
 # One CORNER.spef per corner, as the views target and signoff write them.
 # Empty only for a trial on the placement estimate.
@@ -101,8 +102,8 @@ own-vt-bad: $(OWN)/vt/cells.txt
 # The CI check of the placed design, run again on the final layout.
 own-targets: $(OWN_LAYOUT_DB)
 	$(OPENROAD) -python -no_splash scripts/check_targets.py --placed $(OWN_LAYOUT_DB) \
-	  --floorplan $(OWN_BUILD)/2_floorplan.odb
+	  --floorplan $(OWN_FLOORPLAN_DB)
 
 own-targets-bad: $(OWN_LAYOUT_DB)
 	$(OPENROAD) -python -no_splash scripts/check_targets.py --placed $(OWN_LAYOUT_DB) \
-	  --floorplan $(OWN_BUILD)/2_floorplan.odb --self-test
+	  --floorplan $(OWN_FLOORPLAN_DB) --self-test

@@ -1,0 +1,32 @@
+Release 1.1: rebuild of 1.0, ECO and sign-off in a clean clone
+===============================================================
+
+Rebuild of release 1.0 (run rebuild-1.0)
+-----------------------------------------
+
+A clean clone of commit 8eb8e52, with the locked limits beside it and an empty build
+folder, ran ``make build/flow/7_eco.gds``: the 1.0 stages from synthesis to the filled
+GDS and the 1.0 ECO stage, all from committed files. Stage times (``/usr/bin/time``)::
+
+   synth 191.95 s            global_route 317.05 s
+   floorplan 11.70 s         detailed_route 4011.31 s 18659548 kB
+   pdn 10.92 s               finish 31.99 s
+   global_place 176.10 s     eco 180.23 s
+   place 123.03 s            eco route 1 2297.97 s 20439220 kB
+   cts 82.22 s
+   cts_repair 281.15 s
+
+The rebuild took 2 h 13 min. Every file that we compared is equal, byte for byte, to
+the one of the clone that built release 1.0 (sha256, first 16 digits):
+
+==============  ================  ================
+file            release 1.0       rebuild-1.0
+==============  ================  ================
+1_synth.v       01622f813acce654  01622f813acce654
+6_final.def     e35f93be318bd902  e35f93be318bd902
+7_eco.def       2bd9b637205bc6e3  2bd9b637205bc6e3
+7_eco.v         8dfd12b9b13ac198  8dfd12b9b13ac198
+==============  ================  ================
+
+The flow therefore rebuilds the release 1.0 layout exactly at its pinned thread counts,
+and that layout is the start of the 1.1 ECO.
