@@ -3,6 +3,7 @@
 
 usage: eco_diff.py OLD_SYNTH NEW_SYNTH LAYOUT_NETLIST PATCH_JSON REPORT [LIBERTY ...]
 """
+import hashlib
 import json
 from concurrent.futures import ThreadPoolExecutor
 import os
@@ -41,6 +42,7 @@ def read_liberty(paths):
                 kind = 'seq'
             pins = {}
             clocks = set()
+            functions = {}
             for pin in re.finditer(r'\n\s*pin\s*\(\s*"?([\w\[\]]+)"?\s*\)\s*\{', body):
                 pin_start = pin.end()
                 depth = 1
@@ -54,6 +56,9 @@ def read_liberty(paths):
                 pin_body = body[pin_start:end]
                 direction = re.search(r'direction\s*:\s*"?(\w+)', pin_body)
                 pins[pin.group(1)] = direction.group(1) if direction else 'input'
+                function = re.search(r'\n\s*function\s*:\s*"([^"]*)"', pin_body)
+                if function:
+                    functions[pin.group(1)] = function.group(1)
                 if re.search(r'\n\s*clock\s*:\s*true', pin_body) or re.search(r'clock_gate_clock_pin\s*:\s*true', pin_body):
                     clocks.add(pin.group(1))
             for bus in re.finditer(r'\n\s*bus\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
@@ -78,7 +83,7 @@ def read_liberty(paths):
                 for bit in bits or []:
                     pins['%s[%d]' % (bus.group(1), bit)] = direction.group(1) if direction else 'input'
                 kind = 'seq'
-            cells[name] = {'kind': kind, 'pins': pins, 'clocks': clocks}
+            cells[name] = {'kind': kind, 'pins': pins, 'clocks': clocks, 'functions': functions}
     return cells
 
 
@@ -257,7 +262,162 @@ def cone_cells(netlist, library, net, cells, leaves):
                 stack.append(in_net)
 
 
+# SIGNATURES
+# Random words on the leaves, the same word for a leaf of the same name in both
+# netlists, give each net a signature. Equal signatures only name candidates, which
+# a proof then settles.
+WORD = 256
+MASK = (1 << WORD) - 1
+
+
+class Signatures:
+    def __init__(self, library, seed=11):
+        self.library = library
+        self.leaf_words = {}
+        self.random = __import__('random').Random(seed)
+        self.compiled = {}
+
+    def function(self, cell, pin):
+        key = (cell, pin)
+        if key not in self.compiled:
+            text = self.library[cell]['functions'].get(pin)
+            if text is None:
+                raise SystemExit('eco_diff: no function for %s/%s' % (cell, pin))
+            text = text.replace('!', ' ~').replace('*', ' & ').replace('+', ' | ')
+            self.compiled[key] = compile(text.strip(), '%s/%s' % key, 'eval')
+        return self.compiled[key]
+
+    def leaf(self, key):
+        if key[0] == 'const':
+            return MASK if key[1] == '1' else 0
+        if key not in self.leaf_words:
+            self.leaf_words[key] = self.random.getrandbits(WORD)
+        return self.leaf_words[key]
+
+    def of(self, netlist, library, net, memo):
+        stack = [net]
+        while stack:
+            net = stack[-1]
+            if net in memo:
+                stack.pop()
+                continue
+            if re.fullmatch(r"\d+'[bhd][01]", net):
+                memo[net] = self.leaf(('const', net[-1]))
+                stack.pop()
+                continue
+            source = netlist.driver.get(net)
+            if source is None or source[0] == 'port':
+                memo[net] = self.leaf(('port', net))
+                stack.pop()
+                continue
+            if source[0] == 'alias':
+                if source[1] in memo:
+                    memo[net] = memo[source[1]]
+                    stack.pop()
+                else:
+                    stack.append(source[1])
+                continue
+            inst, out_pin = source
+            cell, pins = netlist.instances[inst]
+            if library[cell]['kind'] == 'seq':
+                memo[net] = self.leaf(('q', inst, out_pin))
+                stack.pop()
+                continue
+            inputs = {pin: in_net for pin, in_net in pins.items() if library[cell]['pins'][pin] != 'output'}
+            missing = [in_net for in_net in inputs.values() if in_net not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            values = {pin: memo[in_net] for pin, in_net in inputs.items()}
+            memo[net] = eval(self.function(cell, out_pin), {}, values) & MASK
+            stack.pop()
+        return memo[net]
+
+
+# DELAY MAPPING
+# The copied cones are mapped again for delay alone, as they join paths whose
+# slack the frozen layout fixes: synthesis mapped them for area wherever its own
+# estimate left slack.
+REMAP_PERIOD_PS = 100
+MAX_CUT_LEVEL = 4
+
+
+def remap(new, library, cells, outputs, workdir, liberty_paths):
+    produced = set()
+    consumed = []
+    for inst in cells:
+        cell, pins = new.instances[inst]
+        for pin, net in pins.items():
+            if library[cell]['pins'][pin] == 'output':
+                produced.add(net)
+            else:
+                consumed.append(net)
+    inputs = sorted({net for net in consumed if net not in produced})
+    names = {}
+    for number, net in enumerate(inputs):
+        names[net] = 'i%d' % number
+    for number, net in enumerate(outputs):
+        names[net] = 'o%d' % number
+
+    def name(net):
+        if re.fullmatch(r"\d+'[bhd][01]", net):
+            return net
+        if net not in names:
+            names[net] = 'w%d' % len(names)
+        return names[net]
+    body = []
+    for number, inst in enumerate(sorted(cells)):
+        cell, pins = new.instances[inst]
+        body.append('  %s c%d (%s);' % (cell, number, ', '.join(
+            '.%s(%s)' % (pin, name(net)) for pin, net in sorted(pins.items()))))
+    ports = [names[net] for net in inputs] + [names[net] for net in outputs]
+    wires = sorted(set(names.values()) - set(ports))
+    with open(os.path.join(workdir, 'patch.v'), 'w') as handle:
+        handle.write('module patch(%s);\n' % ', '.join(ports))
+        handle.write(''.join('  input %s;\n' % names[net] for net in inputs))
+        handle.write(''.join('  output %s;\n' % names[net] for net in outputs))
+        handle.write(''.join('  wire %s;\n' % wire for wire in wires))
+        handle.write('\n'.join(body) + '\nendmodule\n')
+    # The flavours that synthesis maps to, and no sequential cells.
+    cell_libraries = [os.path.abspath(path) for path in liberty_paths
+                      if re.search(r'asap7sc7p5t_(AO|OA|INVBUF|SIMPLE)_(LVT|RVT)_', os.path.basename(path))]
+    dont_use = ' '.join('-dont_use %s' % pattern for pattern in os.environ.get('DONT_USE_CELLS', '').split())
+    with open(os.path.join(workdir, 'patch.constr'), 'w') as handle:
+        handle.write('set_driving_cell %s\nset_load %s\n' % (os.environ.get('ABC_DRIVER', 'BUFx2_ASAP7_75t_L'),
+                                                          os.environ.get('ABC_LOAD_FF', '3.898')))
+    script = 'read_rtlil cells.il\nread_verilog patch.v\nhierarchy -top patch\nflatten\nhierarchy -top patch\n'
+    script += 'opt_clean\n'
+    script += 'abc -script %s %s %s -constr patch.constr -D %d\n' % (
+        os.environ.get('ABC_SCRIPT', ''), ' '.join('-liberty %s' % path for path in cell_libraries), dont_use,
+        REMAP_PERIOD_PS)
+    script += ''.join('read_liberty -overwrite -setattr liberty_cell -lib %s\n' % path for path in cell_libraries)
+    script += 'opt_clean -purge\nhilomap -singleton -hicell %s -locell %s\n' % (
+        os.environ.get('TIE_HI', 'TIEHIx1_ASAP7_75t_L H'), os.environ.get('TIE_LO', 'TIELOx1_ASAP7_75t_L L'))
+    script += 'insbuf -buf %s\ncheck -assert -mapped\nstat\nwrite_verilog -noattr -noexpr -nohex -nodec patch_mapped.v\n' % (
+        os.environ.get('MIN_BUF', 'BUFx2_ASAP7_75t_L A Y'))
+    with open(os.path.join(workdir, 'patch.ys'), 'w') as handle:
+        handle.write(script)
+    result = subprocess.run(['yosys', '-q', '-l', 'patch.log', '-s', 'patch.ys'], cwd=workdir,
+                            capture_output=True, text=True, env=dict(os.environ, TMPDIR='/tmp'))
+    if result.returncode != 0:
+        raise SystemExit('eco_diff: delay mapping of the patch failed, see %s/patch.log' % workdir)
+    mapped = Netlist(os.path.join(workdir, 'patch_mapped.v'))
+    by_name = {names[net]: net for net in inputs + outputs}
+    cells_out = []
+    for inst, (cell, pins) in sorted(mapped.instances.items()):
+        if cell not in library:
+            raise SystemExit('eco_diff: mapped cell %s is not in the kit' % cell)
+        cells_out.append((cell, pins))
+    for net in mapped.aliases:
+        raise SystemExit('eco_diff: the mapped patch assigns %s directly' % net)
+    return {'cells': cells_out, 'ports': by_name}
+
+
 # PROOF
+PROOF_SCRIPT = ('read_rtlil cells.il\nread_verilog %s.v\nflatten\n'
+                'miter -equiv -flatten -make_assert gold gate miter\n'
+                'hierarchy -top miter\nsat -verify -prove-asserts miter\n')
+
 def write_proof(old, new, library, old_net, new_net, workdir, label):
     """Writes a miter of two cones over the same leaves, for a Yosys SAT proof."""
     def module(netlist, top_net, leaf_names):
@@ -300,9 +460,7 @@ def write_proof(old, new, library, old_net, new_net, workdir, label):
 
 def run_proof(arguments):
     workdir, label = arguments
-    script = 'read_rtlil cells.il\nread_verilog %s.v\nflatten\n' % label
-    script += 'miter -equiv -flatten -make_assert gold gate miter\n'
-    script += 'hierarchy -top miter\nsat -verify -prove-asserts miter\n'
+    script = PROOF_SCRIPT % label
     with open(os.path.join(workdir, label + '.ys'), 'w') as handle:
         handle.write(script)
     result = subprocess.run(['yosys', '-q', '-s', label + '.ys'], cwd=workdir,
@@ -363,10 +521,18 @@ def main():
 
     changed = []
     proved = []
+    # Verdicts are kept by the hash of the miter and the script, so that a rerun proves
+    # only what changed.
     workdir = os.path.join(os.path.dirname(os.path.abspath(patch_path)), 'eco_proofs')
     os.makedirs(workdir, exist_ok=True)
+    cache_path = os.path.join(workdir, 'verdicts.json')
+    cache = {}
+    if os.path.exists(cache_path):
+        with open(cache_path) as handle:
+            cache = json.load(handle)
     for name in os.listdir(workdir):
-        os.remove(os.path.join(workdir, name))
+        if name != 'verdicts.json':
+            os.remove(os.path.join(workdir, name))
     cell_library(liberty_paths, workdir)
     labels = {}
     for key, net in sorted(new_ends.items()):
@@ -380,9 +546,21 @@ def main():
         label = 'proof%d' % len(labels)
         write_proof(old, new, library, old_ends[key], net, workdir, label)
         labels[label] = key
-    print('eco_diff: %d endpoints differ in structure, proving them on %d processes' % (len(labels), THREADS))
+    digests = {}
+    for label in labels:
+        with open(os.path.join(workdir, label + '.v'), 'rb') as handle:
+            digests[label] = hashlib.sha256(handle.read() + PROOF_SCRIPT.encode()).hexdigest()
+    verdicts = {label: cache[digests[label]] for label in labels if digests[label] in cache}
+    todo = [label for label in labels if label not in verdicts]
+    print('eco_diff: %d endpoints differ in structure, %d proved before, proving %d on %d processes' % (
+        len(labels), len(verdicts), len(todo), THREADS))
     with ThreadPoolExecutor(THREADS) as pool:
-        verdicts = dict(pool.map(run_proof, [(workdir, label) for label in labels]))
+        verdicts.update(dict(pool.map(run_proof, [(workdir, label) for label in todo])))
+    for label in labels:
+        if verdicts[label] is not None:
+            cache[digests[label]] = verdicts[label]
+    with open(cache_path, 'w') as handle:
+        json.dump(cache, handle)
     for label, key in labels.items():
         equal = verdicts[label]
         if equal is None:
@@ -398,9 +576,111 @@ def main():
             raise SystemExit('eco_diff: output port %s changed, which this ECO does not handle' % key[1])
 
     # PATCH
-    cells, leaves = set(), set()
-    for key in changed:
-        cone_cells(new, library, new_ends[key], cells, leaves)
+    # A net of a new cone that is proved equal to a frozen net still present in the
+    # layout is taken from the layout, so only the logic that differs is copied. The
+    # search runs from each endpoint toward the leaves and stops at the first such net.
+    layout_nets = set()
+    for cell, pins in layout.instances.values():
+        layout_nets.update(pins.values())
+    signatures = Signatures(library)
+    old_words, new_words = {}, {}
+    old_by_word = defaultdict(list)
+    for net in old.driver:
+        source = old.driver[net]
+        if source[0] in ('port', 'alias') or net not in layout_nets:
+            continue
+        if library[old.instances[source[0]][0]]['kind'] == 'seq':
+            continue
+        word = signatures.of(old, library, net, old_words)
+        if word not in (0, MASK):
+            old_by_word[word].append(net)
+
+    # Only shallow frozen nets are reused. A deep one ends a long chain of the frozen
+    # read mux, which would leave the patch no time on the request-word paths.
+    old_levels = {}
+
+    def level(net):
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in old_levels:
+                stack.pop()
+                continue
+            source = old.driver.get(top)
+            if source is None or source[0] == 'port' or re.fullmatch(r"\d+'[bhd][01]", top):
+                old_levels[top] = 0
+                stack.pop()
+                continue
+            if source[0] == 'alias':
+                if source[1] in old_levels:
+                    old_levels[top] = old_levels[source[1]]
+                    stack.pop()
+                else:
+                    stack.append(source[1])
+                continue
+            cell, pins = old.instances[source[0]]
+            if library[cell]['kind'] == 'seq':
+                old_levels[top] = 0
+                stack.pop()
+                continue
+            inputs = [in_net for pin, in_net in pins.items() if library[cell]['pins'][pin] != 'output']
+            missing = [in_net for in_net in inputs if in_net not in old_levels]
+            if missing:
+                stack.extend(missing)
+                continue
+            old_levels[top] = 1 + max([old_levels[in_net] for in_net in inputs] or [0])
+            stack.pop()
+        return old_levels[net]
+
+    cut_of = {}
+    cut_proofs = []
+
+    def cut(net):
+        if net in cut_of:
+            return cut_of[net]
+        cut_of[net] = None
+        if cones.leaf(new, net) is not None:
+            return None
+        word = signatures.of(new, library, net, new_words)
+        candidates = [candidate for candidate in sorted(old_by_word.get(word, [])) if level(candidate) <= MAX_CUT_LEVEL]
+        for candidate in candidates[:3]:
+            if cones.of(old, candidate, old_memo) == cones.of(new, net, new_memo):
+                cut_of[net] = candidate
+                break
+            label = 'cut%d' % len(cut_proofs)
+            write_proof(old, new, library, candidate, net, workdir, label)
+            with open(os.path.join(workdir, label + '.v'), 'rb') as handle:
+                digest = hashlib.sha256(handle.read() + PROOF_SCRIPT.encode()).hexdigest()
+            verdict = cache[digest] if digest in cache else run_proof((workdir, label))[1]
+            if verdict is not None:
+                cache[digest] = verdict
+            cut_proofs.append((label, net, candidate, verdict))
+            if verdict:
+                cut_of[net] = candidate
+                break
+        return cut_of[net]
+
+    cells = set()
+    stack = [new_ends[key] for key in changed]
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if cones.leaf(new, net) is not None:
+            continue
+        source = new.driver[net]
+        if source[0] == 'alias':
+            stack.append(source[1])
+            continue
+        cell, pins = new.instances[source[0]]
+        cells.add(source[0])
+        for pin, in_net in pins.items():
+            if library[cell]['pins'][pin] != 'output' and cut(in_net) is None:
+                stack.append(in_net)
+    with open(cache_path, 'w') as handle:
+        json.dump(cache, handle)
     net_names = {}
 
     def reference(net):
@@ -411,6 +691,11 @@ def main():
             raise SystemExit('eco_diff: undriven net %s in the new cone' % net)
         if source[0] == 'port':
             return {'port': net}
+        if source[0] == 'alias':
+            return reference(source[1])
+        if source[0] not in cells and cut_of.get(net) is not None:
+            reused.add(cut_of[net])
+            return {'existing': cut_of[net]}
         inst, pin = source
         if inst in cells or inst in added_regs:
             if net not in net_names:
@@ -421,10 +706,18 @@ def main():
         return {'inst': inst, 'pin': pin}
 
     new_cells = []
-    for number, inst in enumerate(sorted(cells)):
-        cell, pins = new.instances[inst]
-        new_cells.append({'name': 'eco11_cell%d' % number, 'source': inst, 'master': cell,
-                          'pins': {pin: reference(net) for pin, net in sorted(pins.items())}})
+    reused = set()
+    outputs = sorted({new_ends[key] for key in changed if new.driver.get(new_ends[key], ('',))[0] in cells})
+    mapped = remap(new, library, cells, outputs, workdir, liberty_paths)
+    port_of = mapped['ports']
+    for number, (cell, pins) in enumerate(mapped['cells']):
+        connections = {}
+        for pin, net in sorted(pins.items()):
+            if net in port_of:
+                connections[pin] = reference(port_of[net])
+            else:
+                connections[pin] = {'net': 'eco11_map_%s' % net}
+        new_cells.append({'name': 'eco11_cell%d' % number, 'master': cell, 'pins': connections})
     new_flops = []
     for inst in added_regs:
         cell, pins = new.instances[inst]
@@ -463,7 +756,12 @@ def main():
             handle.write('proof %s %s/%s %s\n' % (label, key[0], key[1], 'equal' if equal else 'different'))
         for key in changed:
             handle.write('changed %s/%s\n' % key)
-        handle.write('cells copied %d, new flops %d, pins moved %d\n' % (len(new_cells), len(new_flops), len(reconnect)))
+        handle.write('cells copied %d, new flops %d, pins moved %d, frozen nets reused %d\n' % (
+            len(new_cells), len(new_flops), len(reconnect), len(reused)))
+        for net in sorted(reused):
+            handle.write('reused %s\n' % net)
+        for label, net, candidate, verdict in cut_proofs:
+            handle.write('cut %s %s %s %s\n' % (label, net, candidate, {True: 'equal', False: 'different', None: 'undecided'}[verdict]))
     print(open(report_path).read())
 
 

@@ -127,16 +127,17 @@ The test command (what CI runs):
 
     bash .ci/run
 
-It runs `signoff run signoff/lakina_rcd.toml --only lock,design,bench,coverage,mutants`,
-the model's tests, the flow through global and detailed placement (failing on an
-unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected
-supply), `signoff run --early` on the placed database, and the floorplan and scan target
-check with its self-test. It took 761 s on a clean clone of commit 2ae20c2 with the
-locked limits beside it (the commits after it change documents and records only).
+It applies the release 1.1 patches (`make r1.1-sources`), runs
+`signoff run signoff/lakina_rcd_r1_1.toml --only lock,design,bench,coverage,mutants` on
+the 1.1 RTL and testbench, the tests of both reference models and the 1.1 unit benches
+of the FIFO, register block and clock controllers, the flow through global and detailed
+placement (failing on an unconstrained endpoint, an unmatched constraint, an illegal
+macro or an unconnected supply), `signoff run --early` on the placed database, and the
+floorplan and scan target check with its self-test. CI_TIME_TBD
 
-The flow runs stage by stage, each stage rerun only when the content of its inputs or
-settings changes: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `repair` (after the
-tree, SS and FF), `route` (global and detailed), `final` (fill, GDS) and `eco`. The
+The 1.0 flow runs stage by stage, each stage rerun only when the content of its inputs
+or settings changes: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `repair` (after
+the tree, SS and FF), `route` (global and detailed), `final` (fill, GDS) and `eco`. The
 routed database is a build output and is never committed: `make final` writes it as
 `build/flow/6_final.odb` (with DEF, netlist, SDC and GDS beside it), and `make eco`
 writes the repaired layout as `build/flow/7_eco.*`. The ECO stage reads the sign-off
@@ -144,18 +145,26 @@ command's own extraction of `6_final`, repairs slew, setup and hold, legalizes o
 and resized cells, routes the touched nets again in sessions of their own (failing with
 the pins named if the router stops on a pin without access three times), and refills.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, ECO included, runs the
-sign-off command in full on `FINAL` (default `build/flow/7_eco`), then `make views`
-(abstract LEF, logical and power-aware netlists, SPEF, a Liberty model per corner, the
-mode SDCs, GDS, in `build/flow/views/`), `make views-check` (each view loaded once in
-the tool an integrator would use) with its bad inputs, and `make own-checks`, and fails
-if any of them fails. `SIGNOFF_ARGS=--record` writes the run's figures to
-runs/signoff.csv. On `flow6` the stages to GDS took 82 minutes, an hour of it in
-detailed routing, the ECO 31 minutes and the sign-off command 17 minutes. Other
-targets: `make picture` (the picture above), `make occ` (the clock controller
-simulation), `make views-compare` (Liberty models against flat timing) and
-`make clock-table RUN=NAME` (the clock table of the plan and the integration notes).
-`build/` is a link to a cache folder and is never committed.
+Release 1.1 adds `make r1.1-sources` (the patched copy in `build/r1.1/src`),
+`make r1.1-synth` (1.1 synthesis with the 1.0 settings), and `make r1.1-eco`, which runs
+the logic diff (`scripts/eco_diff.py`), the functional ECO on `build/flow/7_eco.odb`
+(`flow/eco_function.tcl`) and its route (`flow/eco_function_route.tcl`), and writes
+`build/r1.1/flow/8_function.*` with its GDS (doc/eco.rst).
+
+`make signoff` rebuilds everything from a clean checkout: the 1.0 layout, then release
+1.1 by its ECO. It checks the committed frozen table against the ECO's record, runs the
+sign-off command in full with `signoff/lakina_rcd_r1_1.toml`, then `make views`
+(abstract LEF, logical and power-aware netlists, SPEF, a late and an early Liberty model
+per corner, the mode SDCs, GDS, in `build/r1.1/flow/views/`), `make views-check` (each
+view loaded once in the tool an integrator would use) with its bad inputs,
+`make views-compare` (every model arc against flat timing) with its bad inputs, and
+`make own-checks` on the 1.1 layout, and fails if any of them fails.
+`SIGNOFF_ARGS=--record` writes the run's figures to runs/signoff.csv. `make
+signoff-r1.0` signs off the 1.0 layout as release 1.0 was. Other targets: `make picture`
+(the layout picture, for the layout that `FINAL` names), `make occ` (the clock
+controller simulation), `make model-table RUN=NAME` and `make clock-table RUN=NAME` (the
+tables of the integration notes). `build/` is a link to a cache folder and is never
+committed.
 
 ## Own checks
 
