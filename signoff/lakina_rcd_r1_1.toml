@@ -1,4 +1,4 @@
-include = ["signoff/lakina_rcd.limits.toml", "signoff/lakina_rcd_common.toml"]
+include = ["signoff/lakina_rcd.limits.toml", "signoff/lakina_rcd_common.toml", "signoff/lakina_rcd_r1_1_frozen.toml"]
 name = "lakina_rcd"
 design = "eco/r1.1/design.json"
 
@@ -10,8 +10,3 @@ layout = "$flow/8_function"
 synth = "$flow/1_synth.v"
 odb = "$layout.odb"
 gds = "$layout.gds"
-
-# FROZEN AGAINST RELEASE 1.0
-[frozen]
-start = "build/flow/7_eco.odb"
-keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
