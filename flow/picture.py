@@ -17,6 +17,7 @@ UNITS = {
     "u_occ_rclk": 0xffffff,
     "u_occ_cclk": 0xffffff,
 }
+ECO = 0xff2f2f
 OTHER = 0x5f5f5f
 MACRO = 0x2f4f2f
 KEEPOUT = 0x7f1f1f
@@ -73,7 +74,7 @@ def main(cells_path, image_path):
                 if role:
                     label(role.replace("u_", ""), box.center())
             elif kind == "cell":
-                shapes(name, UNITS.get(name, OTHER)).insert(box)
+                shapes(name, ECO if name == "eco" else UNITS.get(name, OTHER)).insert(box)
             else:
                 raise SystemExit(f"{cells_path}:{number}: unknown kind {kind}")
     if die is None:
@@ -86,6 +87,8 @@ def main(cells_path, image_path):
     for unit, colour in UNITS.items():
         entries.setdefault(colour, []).append(unit.removeprefix("u_"))
     entries[OTHER] = ["other"]
+    if "eco" in layers:
+        entries[ECO] = ["ECO cells"]
     entries = dict(sorted(entries.items(), key=lambda entry: len(entry[1])))
     step = die.width() // 6
     pitch = die.height() // 20
