@@ -223,3 +223,25 @@ the tree they use ideal clocks. Each name has a record beside this file.
      - 0 router markers, 0 DRC in 50 windows
      - 7,013.4 (50,275 placed cells)
      - **SIGNOFF PASS**, 29 checks, record check against runs/signoff.csv; record in runs/release.rst
+   * - rebuild-1.0
+     - clean clone of commit 8eb8e52: 1.0 stages and their ECO to ``7_eco.gds``
+     - as flow6 (not timed again)
+     - as flow6
+     - as flow6
+     - 0
+     - 0 router markers
+     - as flow6
+     - ``7_eco.def`` equal byte for byte to release 1.0's; record in runs/release_1_1.rst
+   * - eco11
+     - 1.1 logic diff and functional ECO on ``7_eco``, global route; detailed route
+       stopped by hand in this build folder, done in the clean clone
+     - -79.0 worst changed bit at global route, against the 1,151 ps request-word
+       bound (the estimate reads unchanged bits down to -161.4)
+     - not timed
+     - met at placement (estimate)
+     - not read
+     - not run
+     - 881 cells added, 506 removed
+     - cut points at most four cells deep, patch mapped for delay; record in
+       runs/eco11.rst
+

@@ -7,74 +7,31 @@ states on the normal target, 8 on a 1-D^2 filtered target), takes each bit from 
 detector or the other by its mark, and hands bytes with a per-byte TA flag to the sector
 decoder on the controller clock. It is one flat ASAP7 block, `lakina_rcd`, for 850 MHz
 rclk at SS (0.63 V, 100 C), with 15 SRAMs and three clock modes (functional, scan shift,
-at-speed capture) on one layout and one clock tree.
+at-speed capture) on one layout and one clock tree. Release 1.1 adds the register
+`TA_BYTES`, the count of TA-flagged bytes in the last sector, for the drive firmware's
+defect log, as a functional ECO on the release 1.0 layout.
 
-![final layout by unit](runs/flow6_units.png)
+![release 1.1 layout by unit](runs/eco11_units.png)
 
-The routed layout of `flow6` after its ECO (180.8 x 121.2 um die), cells coloured by
-unit: the normal detector's survivor banks along the north edge and the TA detector's
-along the south, the realignment banks on the west edge where the samples enter, the
-reversal buffers and the output FIFO east of the middle, and the PLL keep-out in the
-north-east corner. SRAMs are shaded in their unit's colour. `make picture` draws it.
+The routed layout of release 1.1 (run `eco11`, 180.8 x 121.2 um die), cells coloured by
+unit, with the cells that the ECO added in red: the normal detector's survivor banks
+along the north edge and the TA detector's along the south, the realignment banks on
+the west edge where the samples enter, the reversal buffers and the output FIFO east of
+the middle, and the PLL keep-out in the north-east corner. The ECO's gates lie between
+the target tables that the read data reaches and the register file at the south-east.
+`make picture` draws it.
 
 ## Status
 
-**Signed off.** In a clean clone with the locked limits beside it (run `flow6`), the
-flow rebuilt the frozen design to a routed, filled GDS (stages of commit f0825b9), the
-ECO stage repaired it on sign-off's own extraction (commit 090cf16), and `make signoff`
-on that layout (commit 32a6171) gave **SIGNOFF PASS** for `lakina_rcd` in func, shift
-and capture at SS, TT and FF (`signoff-flow6-eco`: 28 checks passed, none open); the
-views, their loading check and every own check passed in the same target. The steps ran
-as separate make calls in that clone, since the ECO joined the default only after the
-first sign-off of `6_final`; the content stamps show that no stage input changed
-between the commits, and a fresh `make signoff` runs the same stages in one call.
-signoff/pending is empty. Release 1.0 is described below.
+STATUS_TBD
 
 ## Targets and measured results
 
-Every figure is from `signoff-flow6-eco` (the sign-off run on `build/flow/7_eco`) or
-from the own checks in the same `make signoff`, unless the row names another run
-(runs/runs.rst). Figures on SRAM paths, power and static drop rest on the kit's
-typical-only SRAM views and on the requirements' SRAM power figures, so they are
-estimates.
+TARGETS_TBD
 
-| target | requirement | measured | run |
-|---|---|---|---|
-| rclk | 850 MHz at SS, 5% OCV, extracted | setup met in every mode and corner, worst +23.8 ps (func and capture, SS) | `signoff-flow6-eco` |
-| cclk | 800 MHz at SS | met | `signoff-flow6-eco` |
-| hold | 8 ps uncertainty, SS and FF | met everywhere, worst +2.1 ps (shift, FF, output hold at `scan_out[30]`); +5.9 ps in func at FF | `signoff-flow6-eco` |
-| throughput | 2 bits per rclk | 2000 bits per 1000 cycles | `signoff-flow6-eco` (bench) |
-| port budgets | 470 / 560 / 2500 / 5000 ps | from the mean clock arrival; `sdc`, `clocks` and `slack` pass | `signoff-flow6-eco` |
-| slew, capacitance | Liberty and SDC limits | no pin over a limit | `signoff-flow6-eco` |
-| skew in rclk and cclk | at most 80 ps in every mode | rclk 42.4 ps, cclk 69.3 ps (capture, SS), table below | own clock check, extracted |
-| insertion | at most 350 ps from the pin | rclk 309.2 ps (capture, SS), cclk 223.0 ps, table below | own clock check, extracted |
-| SLVT share | at most 35% | 1.2% (621 of 50,275 cells) | own check |
-| utilization | 53% at start | 52.7% of the usable core at floorplan; 52.5% placed and routed | `flow6`, `signoff-flow6-eco` |
-| outline | 1.5 to 1, frozen die | core 178.6 x 119.1 um (1.500), die 180.8 x 121.2 um (21,917 um2 against 21,918) | `signoff-flow6-eco` |
-| static IR drop | 2% per rail | 1.56% VDD (10.9 mV), 1.24% VSS, estimate (79.0 mW workload power, estimate) | `signoff-flow6-eco` |
-| DRC, LVS, routing | clean | 0 router markers; 0 DRC markers in the 50 windows that the deck ran; LVS passes | `signoff-flow6-eco` |
-| scan | 32 chains, rclk within 10% | 30 rclk (172 to 173 flops), 1 cclk (127), 1 regclk (80); shift through all chains passes on the final netlist | own checks |
-| clock controllers | 20 handoffs, one and two pulses | pass on the final netlist, and three bad inputs rejected | own checks (`make occ`) |
-| placed cells | about 50,000 (estimate) | 50,275 placed (50,134 synthesized) | `signoff-flow6-eco` |
-| coverage, mutants | 90%; 85% and 70% | 100% of lines and branches; 28 of 30 and 19 of 20 | `signoff-flow6-eco` |
+## Release 1.1
 
-The own clock check reads skew and insertion from the clock pin through the controller
-to every flop and SRAM clock pin, per clock, mode and corner, on the extracted final
-layout (`make own-clock`; doc/clock_table.rst, run `flow6`). Insertion leaves out the
-SDC's driving cell on the clock port (about 12 ps at SS), which is not the block's.
-Figures on SRAM clock pins rest on the typical-only SRAM view.
-
-| clock | mode | skew SS / TT / FF (ps) | insertion SS / TT / FF (ps) |
-|---|---|---|---|
-| rclk | func | 42.4 / 36.0 / 34.8 | 288.0 / 229.4 / 201.7 |
-| rclk | shift | 42.3 / 36.0 / 34.8 | 298.4 / 232.0 / 199.4 |
-| rclk | capture | 42.3 / 36.0 / 34.8 | 309.2 / 243.7 / 211.6 |
-| cclk | func | 16.0 / 14.5 / 14.0 | 161.8 / 127.5 / 110.6 |
-| cclk | shift | 16.0 / 14.4 / 14.0 | 215.5 / 162.8 / 135.8 |
-| cclk | capture | 69.3 / 48.4 / 37.2 | 223.0 / 169.5 / 141.9 |
-
-Every entry meets 80 ps of skew and 350 ps of insertion. The SLVT share is 1.2% (621 of
-50,275 placed cells; setup repair may now use SLVT on data paths).
+RELEASE11_TBD
 
 ## Release 1.0
 
@@ -91,12 +48,16 @@ parasitics and 5% OCV, port budgets, slew and capacitance, placement, routing, t
 power grid and static drop, DRC and LVS, and the size and outline goals; by the own
 checks, scan shift through every chain, both clock controllers' handoffs, the
 four-state run, skew and insertion per clock, mode and corner, the SLVT share, and the
-floorplan and scan targets. Delivered by `make signoff` in `build/flow/`: the routed
-database `7_eco.odb`, `7_eco.gds`, and in `views/` the abstract LEF, a Liberty model per
-corner, the logical and power-aware netlists, the SPEF and the SDC of func, shift and
-capture, all loaded once by `make views-check`; the clock controller simulation is
-`make occ` (doc/integration.rst). Nothing stays open against the sign-off; the open
-items below are improvements and known weaknesses, each with its reason.
+floorplan and scan targets. Delivered by `make signoff` of that time (now `make
+signoff-r1.0`) in `build/flow/`: the routed database `7_eco.odb`, `7_eco.gds`, and in
+`views/` the abstract LEF, a Liberty model per corner, the logical and power-aware
+netlists, the SPEF and the SDC of func, shift and capture, all loaded once by `make
+views-check`; the clock controller simulation is `make occ` (doc/integration.rst).
+Nothing stayed open against that sign-off. The views of the current flow have a late
+and an early Liberty model per corner in place of the single model of release 1.0,
+whose earliest clock-to-output was taken from its latest path. A clean clone rebuilt
+the release 1.0 layout byte for byte from committed files before the 1.1 ECO
+(`rebuild-1.0`, runs/release_1_1.rst).
 
 ## Layout of the repository
 
@@ -133,7 +94,9 @@ the 1.1 RTL and testbench, the tests of both reference models and the 1.1 unit b
 of the FIFO, register block and clock controllers, the flow through global and detailed
 placement (failing on an unconstrained endpoint, an unmatched constraint, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed database, and the
-floorplan and scan target check with its self-test. CI_TIME_TBD
+floorplan and scan target check with its self-test. It passed all 11 steps in 1,215 s
+on a clean clone of commit 6ef89f8 with the locked limits beside it, while a detailed
+route of 10 threads ran on the same machine.
 
 The 1.0 flow runs stage by stage, each stage rerun only when the content of its inputs
 or settings changes: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `repair` (after
@@ -199,8 +162,21 @@ signoff/pending is empty. Left open or noticed:
   edges. The bench's `reset_all` catches it with a reset inside a paused sector
   (runs/bench_tests.rst). No run fails when the fix of review finding R4 (the first
   realignment beats zeroed after a reset) is removed; doc/design_review.rst says so.
-- The Liberty models take each output's earliest clock-to-output from its latest path
-  (up to 95 ps late at SS on the final layout), and their input arcs leave out the block's 5%
-  derates: the integration notes recommend flat timing of the boundary.
+- The late and early Liberty models equal flat timing at the SDC's 4 fF load and
+  BUFx4 driver only. Off that load an output follows the driver's slope without
+  derates, and the clock-tree arcs stay as `write_timing_model` writes them, so a chip
+  that loads an output well above 4 fF times it flat (doc/integration.rst).
+- Sign-off counts the SRAMs' power twice: it adds the requirements' 17.2 mW to the
+  38.6 mW that the kit's SRAM views already give the same instances (doc/integration.rst,
+  section Power). The static drop check passes at the higher figure, so nothing fails,
+  and a chip budget should use 40.4 mW of the 79.0 mW.
+- The ECO copies a patch that is mapped again for delay, so its gates are not the 1.1
+  synthesized netlist's; the equivalence check proves the layout against that netlist.
+  The global-route estimate of the flow reads the request-word paths about 200 ps worse
+  than sign-off's extraction (runs/eco11.rst), so the ECO's own repair judged those
+  paths only against the unchanged bits.
+- A `crst_n` edge that falls inside the setup window of the count flops (review finding
+  E1) cannot be simulated at zero delay; the fix rests on its structure, and the FIFO
+  unit bench checks the count of every done pulse across resets.
 - The three SPEF corners that the views write are the same file, since the kit has one
   set of extraction rules.
