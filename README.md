@@ -17,9 +17,10 @@ The routed layout of release 1.1 (run `eco11`, 180.8 x 121.2 um die), cells colo
 unit, with the cells that the ECO added in red: the normal detector's survivor banks
 along the north edge and the TA detector's along the south, the realignment banks on
 the west edge where the samples enter, the reversal buffers and the output FIFO east of
-the middle, and the PLL keep-out in the north-east corner. The ECO's gates lie between
-the target tables that the read data reaches and the register file at the south-east.
-`make picture` draws it.
+the middle, and the PLL keep-out in the north-east corner. The ECO's gates lie between the
+two detector arrays, beside the target tables whose entries the read data selects, and
+at the south-east beside the register file and the FIFO. `make picture
+FINAL=build/r1.1/flow/8_function PICTURE_ADDED=build/r1.1/flow/eco_changes.txt` draws it.
 
 ## Status
 
