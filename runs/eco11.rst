@@ -68,5 +68,41 @@ Result
 ------
 
 881 cells added (854 of the patch and the 27 new flops), 506 removed, none resized,
-1,774 nets routed again. The equivalence check of the sign-off command on the globally
-routed database passed before routing (``equiv`` 6 of 6 items, 48 s).
+1,774 nets cleared and routed again. The equivalence check of the sign-off command on
+the globally routed database passed before routing (``equiv`` 6 of 6 items, 48 s). In
+the clean clone the patch was equal, byte for byte, to the one of this build folder,
+and the ECO stage gave the same figures. Its detailed route ran once, without a stop
+on a pin (3,183 s, 20.7 GB, 0 markers, 0 antenna violations).
+
+Sign-off of the ECO layout (signoff-eco11)
+------------------------------------------
+
+``make signoff`` in the clean clone ran the sign-off command on
+``build/r1.1/flow/8_function``::
+
+   PASS  frozen       6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   FAIL  electrical   16 of 19 items passed
+           fail slew/func/SS: 67 pins over; worst eco11_cell571/A1 0.4018 ns (at most 0.32)
+   FAIL  slack        61 of 63 items passed
+           fail setup/func/SS: -0.13783 ns (at least 0), u_regs.u_port.addr_q[1]_reg/QN to
+           u_regs.u_file.rdata_q[27]_reg/D; 24 of 11470 endpoints miss, by 2.529 ns in all
+   FAIL  record       15 of 18 items passed
+   SIGNOFF FAIL lakina_rcd (not signed off): 27 passed; failed: slack, electrical, record
+
+The worst path is a read data bit that the ECO did not change. It runs from
+``addr_q[1]`` through the 1.0 address decode (``_82210_``, fanout 29 and 34 fF;
+``_82217_``, fanout 15) and the 1.0 read mux to ``rdata_q[27]``, where release 1.0 had
++47.9 ps. The ECO reused those decode nets as cut points, and its gates, placed between
+the detector arrays beside the target tables they select, hang on them over long
+wires (wire length +18,333 um, all of it on M4 to M6). The resizer held every net that a
+1.0 cell drives, since it stops on a net whose loads it may not touch (RSZ-3006), so the
+added loads were never buffered. The slew misses are the same nets seen at the ECO
+gates' inputs.
+
+The fix for the next run is to isolate the new loads: each reused 1.0 net gets one new
+buffer beside its driver that drives only the ECO's gates, so the 1.0 net gains one
+short load, and the resizer may then buffer the new nets freely. Setup and slew are then
+to be repaired on sign-off's own extraction of the ECO layout, as the 1.0 ECO stage does
+on ``6_final``, because the global-route estimate reads these paths about 200 ps worse
+than extraction. Neither was run in this session.

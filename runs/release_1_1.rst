@@ -30,3 +30,28 @@ file            release 1.0       rebuild-1.0
 
 The flow therefore rebuilds the release 1.0 layout exactly at its pinned thread counts,
 and that layout is the start of the 1.1 ECO.
+
+ECO and sign-off of release 1.1 (runs eco11 and signoff-eco11)
+---------------------------------------------------------------
+
+In the same clone, after ``git pull`` to commit 9869830, ``make signoff`` found every
+1.0 stage current by its content stamps and ran only the 1.1 steps: the logic diff with
+3,603 proofs, the ECO stage, its route and GDS, the frozen table check and the sign-off
+command. The 1.1 synthesis (about four minutes) had run in an earlier make call of the same clone,
+which stopped on a folder that the 1.1 stamp rule did not make yet, and its stamp was
+current. During the views step the clone was pulled again to commit 95b34f4, whose
+changes to make's files concern only the layout picture.
+
+=============================  ==========
+step                           time
+=============================  ==========
+logic diff and proofs          11 min
+ECO stage to global route      300 s
+detailed route (1 attempt)     3,183 s
+sign-off command               20 min
+=============================  ==========
+
+The sign-off command gave SIGNOFF FAIL with 27 checks passed and slack, electrical and
+record failed (runs/eco11.rst has the paths and the cause). The views, their checks, the
+model comparison and the own checks ran after it in the same target; their results are
+below.

@@ -244,4 +244,15 @@ the tree they use ideal clocks. Each name has a record beside this file.
      - 881 cells added, 506 removed
      - cut points at most four cells deep, patch mapped for delay; record in
        runs/eco11.rst
+   * - signoff-eco11
+     - ``make signoff`` in the clean clone: 1.1 ECO, route, GDS and the sign-off command
+       on ``build/r1.1/flow/8_function``
+     - -137.8 / -2,529 (request-word bound, 24 endpoints)
+     - met
+     - +2.35 (shift, FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 7,055.3 (50,650 placed cells)
+     - **SIGNOFF FAIL**, 27 passed; slack, electrical (67 slew pins) and record open;
+       cause in runs/eco11.rst
 

@@ -24,15 +24,106 @@ FINAL=build/r1.1/flow/8_function PICTURE_ADDED=build/r1.1/flow/eco_changes.txt` 
 
 ## Status
 
-STATUS_TBD
+**Release 1.1 is not signed off; release 1.0 stays the signed-off release.** In a clean
+clone with the locked limits beside it, make rebuilt the release 1.0 layout byte for
+byte from committed files (`rebuild-1.0`), and `make signoff` then built release 1.1 by
+its ECO and ran the sign-off command on it (`signoff-eco11`): **SIGNOFF FAIL, 27
+checks passed, failed: slack, electrical, record**. Function, equivalence with the 1.1
+netlist, the frozen check against 1.0, routing, DRC, LVS, the grid, static drop, power,
+crossings, hold everywhere and setup in every other mode and corner pass. Two misses
+remain, both caused by the ECO's loads on 1.0 nets that its own repair was not allowed
+to buffer:
+
+- setup in func and capture at SS, -137.8 ps on the request-word bound (1,176 ps) from
+  `u_regs.u_port.addr_q[1]` to `rdata_q[27]`, 24 endpoints (1.0: +47.9 ps on the same
+  group);
+- slew at SS, 67 pins over 320 ps, worst 401.8 ps at the ECO gate `eco11_cell571`.
+
+The record check fails because the ECO moves the recorded figures. The three rows
+stand in signoff/pending with their cause and the next step (runs/eco11.rst).
+RELEASE_RUN_TBD
 
 ## Targets and measured results
 
-TARGETS_TBD
+Every figure is from `signoff-eco11` (the sign-off run on `build/r1.1/flow/8_function`
+in the clean clone) or from the own checks in the same `make signoff`, unless the row
+names another run (runs/runs.rst). Figures on SRAM paths, power and static drop rest on
+the kit's typical-only SRAM views and on the requirements' SRAM power figures, so they
+are estimates.
+
+| target | requirement | measured on release 1.1 | run |
+|---|---|---|---|
+| rclk | 850 MHz at SS, 5% OCV, extracted | **missed**: -137.8 ps at SS in func and capture on the request-word bound, 24 endpoints; met in shift and at TT and FF | `signoff-eco11` |
+| cclk | 800 MHz at SS | met | `signoff-eco11` |
+| hold | 8 ps uncertainty, SS and FF | met everywhere, worst +2.4 ps (shift, FF) | `signoff-eco11` |
+| throughput | 2 bits per rclk | 2000 bits per 1000 cycles | `signoff-eco11` (bench) |
+| port budgets | 470 / 560 / 2500 / 5000 ps | `sdc`, `clocks` and `constrained` pass | `signoff-eco11` |
+| slew, capacitance | Liberty and SDC limits | **missed**: 67 pins over 320 ps at SS, worst 401.8 ps; capacitance met | `signoff-eco11` |
+| skew in rclk and cclk | at most 80 ps in every mode | SKEW_TBD | own clock check, extracted |
+| insertion | at most 350 ps from the pin | INS_TBD | own clock check, extracted |
+| SLVT share | at most 35% | VT_TBD | own check |
+| utilization | 53% at start | 52.7% of the usable core at floorplan (1.0); 52.7% placed and routed | `flow6`, `signoff-eco11` |
+| outline | 1.5 to 1, frozen die | core 178.6 x 119.1 um (1.500), die 180.8 x 121.2 um, unchanged from 1.0 | `signoff-eco11` |
+| static IR drop | 2% per rail | 1.56% VDD (10.9 mV), estimate (79.2 mW workload power, estimate) | `signoff-eco11` |
+| DRC, LVS, routing | clean | 0 router markers; 0 DRC markers in the windows that the deck ran; LVS passes | `signoff-eco11` |
+| scan | 32 chains, rclk within 10% | 30 rclk (172 to 174 flops), 1 cclk (127), 1 regclk (80); SCAN_TBD | own checks |
+| clock controllers | 20 handoffs, one and two pulses | OCC_TBD | own checks (`make occ`) |
+| placed cells | about 50,000 (estimate) | 50,650 placed (48,603 synthesized for 1.1) | `signoff-eco11` |
+| coverage, mutants | 90%; 85% and 70% | 100% of lines and branches; 28 of 30 and 19 of 20 | `signoff-eco11` |
+
+CLOCK_TABLE_TBD
 
 ## Release 1.1
 
-RELEASE11_TBD
+Release 1.1 adds the read-only register `TA_BYTES` (0x00A): the number of bytes with
+the TA flag in the last sector completed at the FIFO write side, for the drive
+firmware's defect log, and changes `ID` to 0x52434402 (doc/interface.rst, section TA
+byte count). The specification section and the ECO plan were read by one reader before
+the RTL, and the eight faults found are rows E1 to E8 of doc/design_review.rst. The
+frozen RTL and the 1.0 scripts are unchanged: the RTL and test changes are patches in
+eco/r1.1/, which make applies to a copy in `build/r1.1/src`.
+
+The 1.1 RTL is synthesized with the 1.0 settings. The logic diff (`scripts/eco_diff.py`)
+compares every endpoint's cone with the 1.0 netlist and settles the 3,603 that differ
+in structure by SAT proofs: 27 new registers (the write side's count and done pulse,
+and `TA_BYTES` itself) and 13 read data bits differ. The patch reuses 139 frozen nets
+that are proved equal, is mapped again for delay, and goes into the 1.0 layout by the
+ECO stage (`flow/eco_function.tcl`, doc/eco.rst, runs/eco11.rst):
+
+| ECO figure | value |
+|---|---|
+| cells added | 881 (854 patch cells and the 27 new flops) |
+| cells removed | 506 (the 1.0 gates of the replaced read data cones) |
+| cells resized, cells moved | 0, 0 |
+| nets routed again | 1,774 cleared and routed by the ECO; 2,618 whose wires differ from 1.0 in the frozen check, the rest moved by the router while it repaired its markers |
+| new clock sinks | 27, on 6 existing leaf buffers of rclk, each at most 11.2 um from its buffer |
+| scan | the 27 new flops in 14 of the 30 rclk chains, at most two each; rclk chains of 172 to 174 flops |
+| frozen against 1.0 | PASS, 6 of 6 items: placement, pins, pin order, outline and clock tree, with the new sinks and removed cells excepted (signoff/lakina_rcd_r1_1_frozen.toml) |
+
+Slack and other figures against release 1.0 (both from sign-off with extracted
+parasitics, `signoff-flow6-eco` and `signoff-eco11`):
+
+| figure | release 1.0 (`signoff-flow6-eco`) | release 1.1 (`signoff-eco11`) |
+|---|---|---|
+| setup, func and capture, SS | +23.8 ps | -137.8 ps (request-word bound) |
+| setup, func, TT / FF | +238.4 / +329.8 ps | +237.4 / +329.7 ps |
+| setup, shift, SS / TT / FF | +999.5 / +1049.2 / +1078.6 ps | +995.1 / +1046.1 / +1076.3 ps |
+| hold, func SS / TT / FF | +24.0 / +12.9 / +5.9 ps | +22.1 / +12.8 / +4.5 ps |
+| hold, shift FF (worst) | +2.1 ps | +2.35 ps |
+| pins over the slew limit | 0 | 67 |
+| placed cells, cell area | 50,275, 7,013.4 um2 | 50,650, 7,055.3 um2 |
+| wire length | 273,179 um | 291,512 um |
+| workload power, static drop | 79.0 mW, 1.56% | 79.2 mW, 1.56% |
+
+The ECO's gates reuse 1.0 address decode nets that already had fanouts of 15 to 29,
+and the resizer held every net that a 1.0 cell drives (a net whose loads it may not
+touch cannot be buffered, RSZ-3006), so the added loads and their long wires slowed
+the 1.0 read data paths too: the worst endpoint, `rdata_q[27]`, is a bit that the ECO
+did not change. The flow's global-route estimate read these paths about 200 ps worse
+than extraction, and the ECO's repair therefore judged the new bits only against the
+unchanged ones, which were no better. The next step is to give each reused net one new
+buffer beside its driver for the new loads, and to repair on sign-off's extraction as
+the 1.0 ECO stage does (runs/eco11.rst).
 
 ## Release 1.0
 
