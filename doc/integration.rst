@@ -7,7 +7,10 @@ edge, for release 1.1. Release 1.1 is the release 1.0 layout (run ``flow6``, the
 RTL of commit e549414, routed and repaired by its ECO stage) with the functional ECO of
 run ``eco11``, ``build/r1.1/flow/8_function``. Figures come from that layout and from the
 sign-off run inside its ``make signoff`` (``signoff-eco11``), both recorded in runs/,
-unless a figure names another run.
+unless a figure names another run. That run leaves release 1.1 not signed off: setup on
+the request-word paths at SS misses by 137.8 ps and 67 pins miss the slew limit, both
+inside the block and both listed in signoff/pending. The boundary figures below that
+name ``flow6`` were not measured again; the tree and the pins are those of release 1.0.
 
 Release 1.1
 -----------
