@@ -55,3 +55,22 @@ The sign-off command gave SIGNOFF FAIL with 27 checks passed and slack, electric
 record failed (runs/eco11.rst has the paths and the cause). The views, their checks, the
 model comparison and the own checks ran after it in the same target; their results are
 below.
+
+Release run of 1.1 (run release-1.1)
+------------------------------------
+
+From the same clone at commit 95b34f4, whose pending list held the slack and slew
+rows, ``signoff run signoff/lakina_rcd_r1_1.toml --release`` on the same layout ran
+for 20 minutes::
+
+   FAIL  electrical   16 of 19 items passed, 615 s
+   FAIL  slack        61 of 63 items passed, 618 s
+   FAIL  record       15 of 18 items passed, 0 s
+           fail setup_slack_ns: -0.13783, recorded as 0.023821 (within 0.0235)
+           fail synth_cells: 48603, recorded as 50134 (within 1e+03)
+           fail wire_length_um: 2.9151e+05, recorded as 2.7318e+05 (within 5.46e+03)
+   SIGNOFF FAIL lakina_rcd (not signed off): 27 passed; failed: slack, electrical, record
+
+The release bars allow no open item, so the listed misses fail here. runs/signoff.csv
+keeps release 1.0's figures: it is to be recorded again from the run that signs 1.1 off.
+

@@ -255,4 +255,14 @@ the tree they use ideal clocks. Each name has a record beside this file.
      - 7,055.3 (50,650 placed cells)
      - **SIGNOFF FAIL**, 27 passed; slack, electrical (67 slew pins) and record open;
        cause in runs/eco11.rst
+   * - release-1.1
+     - ``signoff run --release`` on eco11's ``8_function``, same clone (commit 95b34f4)
+     - -137.8
+     - met
+     - +2.35
+     - 0
+     - 0 router markers, 0 DRC
+     - 7,055.3 (50,650 placed cells)
+     - **SIGNOFF FAIL**, 27 passed; slack, electrical and record failed; record in
+       runs/release_1_1.rst
 

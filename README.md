@@ -41,7 +41,10 @@ to buffer:
 
 The record check fails because the ECO moves the recorded figures. The three rows
 stand in signoff/pending with their cause and the next step (runs/eco11.rst).
-RELEASE_RUN_TBD
+From the same clone, `signoff run signoff/lakina_rcd_r1_1.toml --release` on the same
+layout gave **SIGNOFF FAIL: 27 passed; failed: slack, electrical, record**, as the
+release bars allow nothing open (runs/release_1_1.rst). There is therefore no release
+1.1 yet.
 
 ## Targets and measured results
 
