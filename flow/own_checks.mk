@@ -8,6 +8,8 @@ OWN_LAYOUT_DB     ?= $(OWN_BUILD)/6_final.odb
 OWN_SCAN_NETLIST  ?= $(OWN_BUILD)/6_final.v
 OWN_SCAN_CHAINS   ?= $(OWN_BUILD)/scan_chains.txt
 OWN_FLOORPLAN_DB  ?= $(OWN_BUILD)/2_floorplan.odb
+# The simulations come from the release's own tests (build/r1.1/src/tests for 1.1).
+OWN_TESTS         ?= tests
 OWN_CLOCK_DB      ?= $(OWN_LAYOUT_DB)
 # One CORNER.spef per corner, as the views target and signoff write them.
 # Empty only for a trial on the placement estimate.
@@ -26,10 +28,10 @@ own-checks: own-scan own-scan-bad own-occ own-occ-bad own-fourstate own-fourstat
 
 # SCAN SHIFT
 own-scan: $(OWN_LAYOUT_DB)
-	SCAN_SHIFT_DIR=$(OWN)/scan/shift tests/scan/run_shift.sh $(OWN_SCAN_NETLIST) $(OWN_SCAN_CHAINS)
+	SCAN_SHIFT_DIR=$(OWN)/scan/shift $(OWN_TESTS)/scan/run_shift.sh $(OWN_SCAN_NETLIST) $(OWN_SCAN_CHAINS)
 
 own-scan-bad: $(OWN_LAYOUT_DB)
-	SCAN_BAD_DIR=$(OWN)/scan/bad tests/scan/run_bad_inputs.sh $(OWN_SCAN_NETLIST) $(OWN_SCAN_CHAINS)
+	SCAN_BAD_DIR=$(OWN)/scan/bad $(OWN_TESTS)/scan/run_bad_inputs.sh $(OWN_SCAN_NETLIST) $(OWN_SCAN_CHAINS)
 
 # CLOCK CONTROLLERS
 # The hand-off's controller simulation: 20 handoffs with one and with two pulses
@@ -37,17 +39,17 @@ own-scan-bad: $(OWN_LAYOUT_DB)
 occ: own-occ own-occ-bad
 
 own-occ: $(OWN_LAYOUT_DB)
-	OCC_DIR=$(OWN)/occ tests/occ/run.sh $(OWN_SCAN_NETLIST)
+	OCC_DIR=$(OWN)/occ $(OWN_TESTS)/occ/run.sh $(OWN_SCAN_NETLIST)
 
 own-occ-bad: $(OWN_LAYOUT_DB)
-	OCC_DIR=$(OWN)/occ tests/occ/run_bad_inputs.sh $(OWN_SCAN_NETLIST)
+	OCC_DIR=$(OWN)/occ $(OWN_TESTS)/occ/run_bad_inputs.sh $(OWN_SCAN_NETLIST)
 
 # FOUR-STATE RUN
 own-fourstate: $(OWN_LAYOUT_DB)
-	FOURSTATE_DIR=$(OWN)/fourstate tests/fourstate/run.sh synth $(OWN_SCAN_NETLIST)
+	FOURSTATE_DIR=$(OWN)/fourstate $(OWN_TESTS)/fourstate/run.sh synth $(OWN_SCAN_NETLIST)
 
 own-fourstate-bad:
-	FOURSTATE_DIR=$(OWN)/fourstate tests/fourstate/run.sh bad
+	FOURSTATE_DIR=$(OWN)/fourstate $(OWN_TESTS)/fourstate/run.sh bad
 
 # CLOCK TREE
 # One session per mode and corner, as the corners must not share a timer. A

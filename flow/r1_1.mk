@@ -83,7 +83,7 @@ r1.1-eco: $(R11_FLOW)/8_function.gds
 R11_FINAL := $(R11_FLOW)/8_function
 VIEWS_JOBS ?= 4
 R11_CHECK_ARGS = FINAL=$(R11_FINAL) VIEWS=$(R11_FLOW)/views VIEWS_CHECK=$(R11_FLOW)/views_check OWN=$(R11)/own \
-                 OWN_BUILD=$(R11_FLOW) OWN_FLOORPLAN_DB=$(B)/2_floorplan.odb
+                 OWN_BUILD=$(R11_FLOW) OWN_FLOORPLAN_DB=$(B)/2_floorplan.odb OWN_TESTS=$(R11_SRC)/tests
 
 signoff: $(R11_FINAL).gds
 	@status=0; \

@@ -917,6 +917,18 @@ diff -ruN a/tb/lakina_rcd_tb.sv b/tb/lakina_rcd_tb.sv
      set_policy(0, 0, 0, 0, 0, 0);
      comparator_arm();
      cmp_on = 0;
+diff -ruN a/tests/fourstate/fourstate_tb.sv b/tests/fourstate/fourstate_tb.sv
+--- a/tests/fourstate/fourstate_tb.sv
++++ b/tests/fourstate/fourstate_tb.sv
+@@ -152,7 +152,7 @@
+ 
+     // CONFIGURATION
+     reg_access(1'b0, 12'h00F, '0, data);
+-    if (data !== 32'h5243_4401) begin
++    if (data !== 32'h5243_4402) begin
+       $display("FOURSTATE ID reads 0x%08h", data);
+       errors++;
+     end
 diff -ruN a/tests/unit/infra/fifo_tb.sv b/tests/unit/infra/fifo_tb.sv
 --- a/tests/unit/infra/fifo_tb.sv
 +++ b/tests/unit/infra/fifo_tb.sv
