@@ -4,7 +4,7 @@
 R11          := build/r1.1
 R11_SRC      := $(R11)/src
 R11_PATCHES  := eco/r1.1/rtl.patch eco/r1.1/tests.patch
-R11_COPIED   := rtl tb tests model
+R11_COPIED   := rtl tb tests model scripts
 
 .PHONY: r1.1-sources r1.1-synth
 $(R11_SRC)/.stamp: FORCE
