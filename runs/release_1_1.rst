@@ -53,8 +53,31 @@ sign-off command               20 min
 
 The sign-off command gave SIGNOFF FAIL with 27 checks passed and slack, electrical and
 record failed (runs/eco11.rst has the paths and the cause). The views, their checks, the
-model comparison and the own checks ran after it in the same target; their results are
-below.
+model comparison and the own checks ran after it in the same target:
+
+=====================================  ===============================================
+step                                   result
+=====================================  ===============================================
+views, views-check                     PASS, 13 loads
+views-check-bad                        PASS, six bad inputs rejected
+views-compare                          PASS, every arc of SS, TT and FF within 0.01 ps
+views-compare-bad                      PASS, the frame model (632 unsafe arcs) and the
+                                       shifted setup arc rejected
+scan shift, clock controllers          PASS, 32 chains and 5,408 flops; 20 handoffs
+clock tree, SLVT share, targets        PASS, 0 misses; SLVT 1.2%; every target met
+four-state run                         **FAIL**, then PASS (below)
+=====================================  ===============================================
+
+The own simulations ran the repository's tests, which are release 1.0's, and the
+four-state bench read ``ID`` as 0x52434402 where it expected 0x52434401 (``FOURSTATE
+ID reads 0x52434402``, counted as one unknown). The own simulations now run the
+patched copy's tests (``OWN_TESTS``), whose four-state bench expects the new ``ID``,
+and the copy takes scripts/ as well, which the scan bad-input run calls. After pulling
+those commits (2cd16f5 and the next), separate make calls in the same clone ran
+``own-fourstate``, ``own-fourstate-bad``, ``own-scan``, ``own-scan-bad``, ``own-occ`` and
+``own-occ-bad`` on the same layout: FOURSTATE PASS, FOURSTATE BAD PASS, SCAN SHIFT PASS,
+4 of 4 scan bad inputs rejected, OCC PASS and OCC BAD INPUTS PASS. A complete ``make
+signoff`` with these commits was not run.
 
 Release run of 1.1 (run release-1.1)
 ------------------------------------

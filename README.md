@@ -62,19 +62,33 @@ are estimates.
 | throughput | 2 bits per rclk | 2000 bits per 1000 cycles | `signoff-eco11` (bench) |
 | port budgets | 470 / 560 / 2500 / 5000 ps | `sdc`, `clocks` and `constrained` pass | `signoff-eco11` |
 | slew, capacitance | Liberty and SDC limits | **missed**: 67 pins over 320 ps at SS, worst 401.8 ps; capacitance met | `signoff-eco11` |
-| skew in rclk and cclk | at most 80 ps in every mode | SKEW_TBD | own clock check, extracted |
-| insertion | at most 350 ps from the pin | INS_TBD | own clock check, extracted |
-| SLVT share | at most 35% | VT_TBD | own check |
+| skew in rclk and cclk | at most 80 ps in every mode | rclk 41.0 ps, cclk 74.2 ps (capture, SS; 69.3 ps on 1.0), table below | own clock check, extracted |
+| insertion | at most 350 ps from the pin | rclk 312.6 ps (capture, SS), cclk 228.2 ps, table below | own clock check, extracted |
+| SLVT share | at most 35% | 1.2% (617 of 50,650 cells) | own check |
 | utilization | 53% at start | 52.7% of the usable core at floorplan (1.0); 52.7% placed and routed | `flow6`, `signoff-eco11` |
 | outline | 1.5 to 1, frozen die | core 178.6 x 119.1 um (1.500), die 180.8 x 121.2 um, unchanged from 1.0 | `signoff-eco11` |
 | static IR drop | 2% per rail | 1.56% VDD (10.9 mV), estimate (79.2 mW workload power, estimate) | `signoff-eco11` |
 | DRC, LVS, routing | clean | 0 router markers; 0 DRC markers in the windows that the deck ran; LVS passes | `signoff-eco11` |
-| scan | 32 chains, rclk within 10% | 30 rclk (172 to 174 flops), 1 cclk (127), 1 regclk (80); SCAN_TBD | own checks |
-| clock controllers | 20 handoffs, one and two pulses | OCC_TBD | own checks (`make occ`) |
+| scan | 32 chains, rclk within 10% | 30 rclk (172 to 174 flops), 1 cclk (127), 1 regclk (80); shift through all 32 chains (5,408 flops) passes on the 1.1 netlist | own checks |
+| clock controllers | 20 handoffs, one and two pulses | pass on the 1.1 netlist, and three bad inputs rejected | own checks (`make occ`) |
 | placed cells | about 50,000 (estimate) | 50,650 placed (48,603 synthesized for 1.1) | `signoff-eco11` |
 | coverage, mutants | 90%; 85% and 70% | 100% of lines and branches; 28 of 30 and 19 of 20 | `signoff-eco11` |
 
-CLOCK_TABLE_TBD
+The own clock check reads skew and insertion from the clock pin through the controller
+to every flop and SRAM clock pin, per clock, mode and corner, on the extracted 1.1
+layout (`make own-checks`; doc/clock_table.rst, run `eco11`). Every entry meets 80 ps
+and 350 ps. The 27 new flops hang on existing rclk leaf buffers, and rclk's figures
+moved by at most 3.4 ps from release 1.0; cclk's capture skew rose from 69.3 to 74.2 ps
+at SS on the new extraction, although the ECO did not touch its tree.
+
+| clock | mode | skew SS / TT / FF (ps) | insertion SS / TT / FF (ps) |
+|---|---|---|---|
+| rclk | func | 41.0 / 33.7 / 32.6 | 290.1 / 230.0 / 202.1 |
+| rclk | shift | 40.9 / 33.7 / 32.7 | 301.5 / 233.0 / 200.0 |
+| rclk | capture | 40.9 / 33.7 / 32.6 | 312.6 / 245.1 / 212.6 |
+| cclk | func | 17.2 / 15.7 / 15.4 | 164.5 / 130.1 / 113.4 |
+| cclk | shift | 17.2 / 15.7 / 15.3 | 220.0 / 166.6 / 139.3 |
+| cclk | capture | 74.2 / 52.6 / 41.1 | 228.2 / 174.0 / 146.0 |
 
 ## Release 1.1
 
