@@ -215,8 +215,8 @@ For a chip power budget we use 40.4 mW: the 23.2 mW of standard cells and wires 
 the same run and the 17.2 mW that the requirements give for the SRAMs. The static drop
 above was analysed at the full 79.0 mW, so it is pessimistic. Both power figures are
 estimates, because they rest on the given SRAM figures and on the typical corner only.
-The release 1.1 change adds a few hundred cells on the register path and does not move
-these figures by more than the rounding (``signoff-eco11``).
+On the release 1.1 layout the workload power is 79.2 mW, and the SRAM share (55.8 mW)
+and the static drop (1.56%) are unchanged (``signoff-eco11``).
 
 Clock controller simulation
 ---------------------------

@@ -40,7 +40,11 @@ to buffer:
 - slew at SS, 67 pins over 320 ps, worst 401.8 ps at the ECO gate `eco11_cell571`.
 
 The record check fails because the ECO moves the recorded figures. The three rows
-stand in signoff/pending with their cause and the next step (runs/eco11.rst).
+stand in signoff/pending with their cause and the next step (runs/eco11.rst). The
+views, their loading check, the model comparison and every own check pass on the 1.1
+layout; the four-state run passed once its bench expected the new `ID`, in a make call
+of its own (runs/release_1_1.rst).
+
 From the same clone, `signoff run signoff/lakina_rcd_r1_1.toml --release` on the same
 layout gave **SIGNOFF FAIL: 27 passed; failed: slack, electrical, record**, as the
 release bars allow nothing open (runs/release_1_1.rst). There is therefore no release
@@ -58,7 +62,7 @@ are estimates.
 |---|---|---|---|
 | rclk | 850 MHz at SS, 5% OCV, extracted | **missed**: -137.8 ps at SS in func and capture on the request-word bound, 24 endpoints; met in shift and at TT and FF | `signoff-eco11` |
 | cclk | 800 MHz at SS | met | `signoff-eco11` |
-| hold | 8 ps uncertainty, SS and FF | met everywhere, worst +2.4 ps (shift, FF) | `signoff-eco11` |
+| hold | 8 ps uncertainty, SS and FF | met everywhere, worst +2.35 ps (shift, FF); +4.5 ps in func at FF | `signoff-eco11` |
 | throughput | 2 bits per rclk | 2000 bits per 1000 cycles | `signoff-eco11` (bench) |
 | port budgets | 470 / 560 / 2500 / 5000 ps | `sdc`, `clocks` and `constrained` pass | `signoff-eco11` |
 | slew, capacitance | Liberty and SDC limits | **missed**: 67 pins over 320 ps at SS, worst 401.8 ps; capacitance met | `signoff-eco11` |
@@ -112,7 +116,7 @@ ECO stage (`flow/eco_function.tcl`, doc/eco.rst, runs/eco11.rst):
 | cells added | 881 (854 patch cells and the 27 new flops) |
 | cells removed | 506 (the 1.0 gates of the replaced read data cones) |
 | cells resized, cells moved | 0, 0 |
-| nets routed again | 1,774 cleared and routed by the ECO; 2,618 whose wires differ from 1.0 in the frozen check, the rest moved by the router while it repaired its markers |
+| nets routed again | 1,774 cleared and routed by the ECO; 2,618 whose wires differ from 1.0 by the frozen check's count (the difference between the two was not analysed) |
 | new clock sinks | 27, on 6 existing leaf buffers of rclk, each at most 11.2 um from its buffer |
 | scan | the 27 new flops in 14 of the 30 rclk chains, at most two each; rclk chains of 172 to 174 flops |
 | frozen against 1.0 | PASS, 6 of 6 items: placement, pins, pin order, outline and clock tree, with the new sinks and removed cells excepted (signoff/lakina_rcd_r1_1_frozen.toml) |
