@@ -106,3 +106,9 @@ pin_order, outline and clock_tree, with the new sinks excepted. ``files.synth`` 
 RTL. ``make signoff`` builds the 1.0 layout, then 1.1 by this ECO, signs 1.1 off in
 func, shift and capture at SS, TT and FF, and runs the views, their loading check and
 the own checks on the 1.1 layout.
+
+The first run of this plan (``eco11``, runs/eco11.rst) met every frozen rule, routed
+clean and passed the equivalence check, but left setup on the request-word paths and
+the slew of 67 pins open: the reused 1.0 decode nets carry the new gates' loads, and the
+repair was not allowed to buffer them. Each reused net is to get a buffer of its own
+for the new loads in the next run.
