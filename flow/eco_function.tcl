@@ -75,6 +75,49 @@ proc eco_master {name} {
   return $master
 }
 
+# BRANCH BUFFERS
+# A new cell never loads a 1.0 net directly. Each 1.0 net that the patch reads gets
+# one new buffer beside its driver, and the new cells hang on that buffer's output.
+# The 1.0 driver then sees one short extra load, and the new net is free for repair,
+# which may not buffer a net that 1.0 cells load (RSZ-3006). Without this the ECO's
+# gates loaded the 1.0 address decode over long wires, and unchanged read data bits
+# lost 186 ps at sign-off (eco11).
+set branch_master [eco_master $::env(ECO11_BRANCH_BUFFER)]
+set branch_buffers {}
+proc eco_pin_net {inst pin reference} {
+  global block branch_master branch_buffers branch_of branch_place
+  set net [eco_net $reference]
+  if {[dict exists $reference net]} { return $net }
+  if {[[[$inst getMaster] findMTerm $pin] getIoType] ne "INPUT"} {
+    error "ECO11: [$inst getName]/$pin would drive the 1.0 net [$net getName]"
+  }
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} { return $net }
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver ne {} && [string match TIE* [[$driver getMaster] getName]]} { return $net }
+  set name [$net getName]
+  if {[info exists branch_of($name)]} { return $branch_of($name) }
+
+  set index [llength $branch_buffers]
+  set buffer [odb::dbInst_create $block $branch_master eco11_branch$index]
+  set branch_net [odb::dbNet_create $block eco11_branch_net$index]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect $net }
+    if {[$iterm isOutputSignal]} { $iterm connect $branch_net }
+  }
+  if {$driver ne {}} {
+    set branch_place([$buffer getName]) [$driver getLocation]
+  } else {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set branch_place([$buffer getName]) [list [$box xMin] [$box yMin]]
+  }
+  lappend branch_buffers $buffer
+  set branch_of($name) $branch_net
+  return $branch_net
+}
+
 # NEW REGISTERS
 # Created first, as the new cones read some of them. Each is made as its scan twin.
 set added {}
@@ -83,7 +126,7 @@ foreach flop [dict get $patch flops] {
   set name [dict get $flop name]
   set inst [odb::dbInst_create $block [eco_master [scan_twin [dict get $flop master]]] [eco_db_name $name]]
   dict for {pin reference} [dict get $flop pins] {
-    [$inst findITerm $pin] connect [eco_net $reference]
+    [$inst findITerm $pin] connect [eco_pin_net $inst $pin $reference]
   }
   lappend new_flops $inst
   lappend added $inst
@@ -93,10 +136,12 @@ foreach flop [dict get $patch flops] {
 foreach cell [dict get $patch cells] {
   set inst [odb::dbInst_create $block [eco_master [dict get $cell master]] [dict get $cell name]]
   dict for {pin reference} [dict get $cell pins] {
-    [$inst findITerm $pin] connect [eco_net $reference]
+    [$inst findITerm $pin] connect [eco_pin_net $inst $pin $reference]
   }
   lappend added $inst
 }
+set added [concat $added $branch_buffers]
+puts "ECO11 [llength $branch_buffers] 1.0 nets read by new cells through a branch buffer"
 
 # MOVED ENDPOINTS
 set orphans {}
@@ -168,8 +213,14 @@ puts "ECO11 [llength $removed] cells removed with the logic they served"
 foreach inst $added {
   set placed([$inst getName]) 0
 }
+foreach buffer $branch_buffers {
+  $buffer setLocation {*}$branch_place([$buffer getName])
+  $buffer setPlacementStatus PLACED
+  set placed([$buffer getName]) 1
+}
 for {set round 0} {$round < 8} {incr round} {
   foreach inst $added {
+    if {[info exists branch_place([$inst getName])]} { continue }
     set sum_x 0
     set sum_y 0
     set count 0

@@ -1,6 +1,7 @@
 source flow/load.tcl
 set out $::env(ECO11_DIR)
-load_db_corners $out/8_function_grt.odb
+set stage $::env(ECO11_STAGE)
+load_db_corners $out/${stage}_grt.odb
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
@@ -13,7 +14,7 @@ set block [ord::get_db_block]
 set attempt $::env(ECO_ATTEMPT)
 set stuck_nets {}
 for {set earlier 1} {$earlier < $attempt} {incr earlier} {
-  set channel [open $out/8_function_route$earlier.log]
+  set channel [open $out/${stage}_route$earlier.log]
   set pins [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
   close $channel
   if {$pins eq ""} { error "ECO11 route attempt $earlier stopped without naming a pin (DRT-1231)" }
@@ -44,7 +45,7 @@ puts "ECO11 route attempt $attempt, nets cleared after earlier stops: [lmap net 
 
 # ROUTE
 set_thread_count $::env(ROUTE_THREADS)
-set drc_report $out/8_function_drc.rpt
+set drc_report $out/${stage}_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 if {[file size $drc_report] > 0} {
   error "ECO11 detailed route ended with violations, see $drc_report"
@@ -54,12 +55,12 @@ if {[file size $drc_report] > 0} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-check_antennas -report_file $out/8_function_antenna.rpt
+check_antennas -report_file $out/${stage}_antenna.rpt
 
-write_db $out/8_function.odb
-write_def $out/8_function.def
-write_verilog $out/8_function.v
-write_sdc -no_timestamp $out/8_function.sdc
+write_db $out/$stage.odb
+write_def $out/$stage.def
+write_verilog $out/$stage.v
+write_sdc -no_timestamp $out/$stage.sdc
 
 puts "ECO11 after route (global route parasitics on the changed nets)"
 estimate_parasitics -global_routing

@@ -46,41 +46,74 @@ $(R11_FLOW)/eco_patch.json: $(R11_FLOW)/1_synth.v $(B)/1_synth.v $(B)/7_eco.odb 
 
 
 # ECO ON THE 1.0 LAYOUT
+export ECO11_BRANCH_BUFFER := BUFx2_ASAP7_75t_R
+ECO11_VARS   := ECO11_BRANCH_BUFFER $(ECO_VARS)
 ECO11_ENV = ECO11_DIR=$(R11_FLOW) ECO11_START=$(B)/7_eco ECO11_START_DIR=$(B)
 
-$(R11_FLOW)/8_function_grt.odb: $(R11_FLOW)/eco_patch.json $(B)/7_eco.odb flow/eco_function.tcl $(LOAD_TCL) $(SDC_FILES)
+$(R11_FLOW)/8_function.stamp: FORCE $(R11_FLOW)/eco_patch.json $(B)/7_eco.odb flow/eco_function.tcl $(LOAD_TCL) $(SDC_FILES)
+	$(call write_stamp,$(R11_FLOW)/eco_patch.json $(B)/7_eco.odb flow/eco_function.tcl $(LOAD_TCL) $(SDC_FILES),$(ECO11_VARS))
+
+$(R11_FLOW)/8_function_grt.odb: $(R11_FLOW)/8_function.stamp
 	$(ECO11_ENV) /usr/bin/time -f "eco11 %e s %M kB" $(OR_RUN) -log $(R11_FLOW)/8_function.log flow/eco_function.tcl
 
 # Each route attempt is a session of its own, as in the 1.0 ECO stage.
-$(R11_FLOW)/8_function.odb: $(R11_FLOW)/8_function_grt.odb flow/eco_function_route.tcl
-	rm -f $(R11_FLOW)/8_function_route*.log
+define eco11_route
+	rm -f $(R11_FLOW)/$(1)_route*.log
 	@for attempt in 1 2 3; do \
-	  $(ECO11_ENV) ECO_ATTEMPT=$$attempt /usr/bin/time -f "eco11 route $$attempt %e s %M kB" \
-	    $(OR_RUN) -log $(R11_FLOW)/8_function_route$$attempt.log flow/eco_function_route.tcl && exit 0; \
-	  grep -q 'ERROR DRT-1231' $(R11_FLOW)/8_function_route$$attempt.log || exit 1; \
+	  $(ECO11_ENV) ECO11_STAGE=$(1) ECO_ATTEMPT=$$attempt /usr/bin/time -f "eco11 $(1) route $$attempt %e s %M kB" \
+	    $(OR_RUN) -log $(R11_FLOW)/$(1)_route$$attempt.log flow/eco_function_route.tcl && exit 0; \
+	  grep -q 'ERROR DRT-1231' $(R11_FLOW)/$(1)_route$$attempt.log || exit 1; \
 	done; \
-	echo "ECO11 route stopped three times on pins without access points:"; \
-	sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/  \1/p' $(R11_FLOW)/8_function_route*.log; \
+	echo "ECO11 $(1) route stopped three times on pins without access points:"; \
+	sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/  \1/p' $(R11_FLOW)/$(1)_route*.log; \
 	exit 1
+endef
+
+$(R11_FLOW)/8_function.odb: $(R11_FLOW)/8_function_grt.odb flow/eco_function_route.tcl
+	$(call eco11_route,8_function)
 
 # The technology file counts its LEF paths from the DEF's folder.
-$(R11_FLOW)/klayout.lyt: $(R11_FLOW)/8_function.odb
+$(R11_FLOW)/klayout.lyt: $(R11_FLOW)/8_function.stamp
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $@ --lef-files $(TECH_LEF) $(STD_LEFS) $(CLOCK_LEF) $(MACRO_LEFS) --reference-dir $(R11_FLOW)
 
-$(R11_FLOW)/8_function.gds: $(R11_FLOW)/8_function.odb $(R11_FLOW)/klayout.lyt
-	/usr/bin/time -f "gds %e s %M kB" $(KLAYOUT) -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(R11_FLOW)/8_function.def \
-	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$(R11_FLOW)/8_function.tmp.gds -rd tech_file=$(R11_FLOW)/klayout.lyt \
-	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(R11_FLOW)/8_function_gds.log 2>&1 || { tail -20 $(R11_FLOW)/8_function_gds.log; exit 1; }
-	mv $(R11_FLOW)/8_function.tmp.gds $@
+$(R11_FLOW)/%.gds: $(R11_FLOW)/%.odb $(R11_FLOW)/klayout.lyt
+	/usr/bin/time -f "gds %e s %M kB" $(KLAYOUT) -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(R11_FLOW)/$*.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$(R11_FLOW)/$*.tmp.gds -rd tech_file=$(R11_FLOW)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(R11_FLOW)/$*_gds.log 2>&1 || { tail -20 $(R11_FLOW)/$*_gds.log; exit 1; }
+	mv $(R11_FLOW)/$*.tmp.gds $@
+
+# REPAIR ON THE ROUTED ECO LAYOUT
+# As in the 1.0 ECO stage, the repair reads the sign-off command's own extraction
+# of the routed layout.
+export ECO11_SPEF_DIR := $(R11_FLOW)/8_signoff/parasitics
+
+$(R11_FLOW)/8_signoff/done: $(R11_FLOW)/8_function.gds
+	signoff run signoff/lakina_rcd_r1_1.toml -D layout=$(R11_FLOW)/8_function --only parasitics \
+	  -j $(FLOW_THREADS) --out $(R11_FLOW)/8_signoff
+	@for corner in $(LIB_CORNER) $(FAST_CORNER); do \
+	  test -s $(ECO11_SPEF_DIR)/$$corner.spef || { echo "no $$corner extraction in $(ECO11_SPEF_DIR)"; exit 1; }; done
+	touch $@
+
+$(R11_FLOW)/9_function_eco.stamp: FORCE $(R11_FLOW)/8_function.odb $(R11_FLOW)/8_signoff/done flow/eco_function_repair.tcl \
+    $(LOAD_TCL) $(SDC_FILES)
+	$(call write_stamp,$(R11_FLOW)/8_function.odb $(ECO11_SPEF_DIR)/$(LIB_CORNER).spef $(ECO11_SPEF_DIR)/$(FAST_CORNER).spef \
+	  flow/eco_function_repair.tcl $(LOAD_TCL) $(SDC_FILES),$(ECO_VARS))
+
+$(R11_FLOW)/9_function_eco_grt.odb: $(R11_FLOW)/9_function_eco.stamp
+	$(ECO11_ENV) /usr/bin/time -f "eco11 repair %e s %M kB" $(OR_RUN) -log $(R11_FLOW)/9_function_eco.log \
+	  flow/eco_function_repair.tcl
+
+$(R11_FLOW)/9_function_eco.odb: $(R11_FLOW)/9_function_eco_grt.odb flow/eco_function_route.tcl
+	$(call eco11_route,9_function_eco)
 
 .PHONY: r1.1-eco
-r1.1-eco: $(R11_FLOW)/8_function.gds
+r1.1-eco: $(R11_FLOW)/9_function_eco.gds
 
 # SIGN-OFF OF 1.1
 # The same steps as the 1.0 sign-off, on the ECO's layout, with the views and the own
 # checks in build/r1.1.
-R11_FINAL := $(R11_FLOW)/8_function
+R11_FINAL := $(R11_FLOW)/9_function_eco
 VIEWS_JOBS ?= 4
 R11_CHECK_ARGS = FINAL=$(R11_FINAL) VIEWS=$(R11_FLOW)/views VIEWS_CHECK=$(R11_FLOW)/views_check OWN=$(R11)/own \
                  OWN_BUILD=$(R11_FLOW) OWN_FLOORPLAN_DB=$(B)/2_floorplan.odb OWN_TESTS=$(R11_SRC)/tests

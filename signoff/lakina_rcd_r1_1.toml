@@ -4,7 +4,7 @@ design = "eco/r1.1/design.json"
 
 [vars]
 flow = "build/r1.1/flow"
-layout = "$flow/8_function"
+layout = "$flow/9_function_eco"
 
 [files]
 synth = "$flow/1_synth.v"
