@@ -199,8 +199,8 @@ eco: $(B)/7_eco.gds
 # PICTURES
 # The README picture shows the final layout's cells coloured by unit, without
 # wires, fill or taps. gds-picture draws the routed metals from the GDS instead.
-# PICTURE_ADDED names an ECO's record of changes, whose added cells get a colour of
-# their own (build/r1.1/flow/eco_changes.txt for release 1.1).
+# PICTURE_ADDED names the records of changes of an ECO, whose added cells get a colour of
+# their own (build/r1.1/flow/eco_changes.txt and 9_function_eco_changes.txt for 1.1).
 PICTURE_ADDED ?=
 $(FINAL)_units.txt: $(FINAL).odb flow/picture.tcl
 	PICTURE_DB=$< PICTURE_CELLS=$@ PICTURE_ADDED=$(PICTURE_ADDED) $(OR_RUN) -log $(FINAL)_units.log flow/picture.tcl

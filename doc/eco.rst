@@ -67,8 +67,11 @@ the frozen layout leaves the request-word paths little of their 1,176 ps bound. 
 patch is therefore mapped again by ABC with the synthesis script and a 100 ps target,
 so that it is mapped for delay alone, before it is copied. Each leaf is joined to the
 output net of the register, port or SRAM of the same name in the 1.0 layout, and the new
-flops are created first, so that the cones that read them can be joined. The
-endpoint's pin is then moved from its 1.0 net to the copied cone. Starting from the
+flops are created first, so that the cones that read them can be joined. A new cell
+never loads a 1.0 net directly. Each 1.0 net that the patch reads gets one new branch
+buffer (``BUFx2`` in RVT) placed beside its driver, and the new cells read the
+buffer's output. The 1.0 driver then gains one short load, and every net that the new
+cells load has a new driver, which the repair may buffer. The endpoint's pin is then moved from its 1.0 net to the copied cone. Starting from the
 pins that were moved, every cell left without a load is removed, repeatedly. The sweep
 counts a port as a load and stops at registers, SRAMs, clock nets and cells without
 outputs. The script records the cells added and removed and the nets routed again.
@@ -89,6 +92,11 @@ Frozen against 1.0
   10% of the others. The chain list of the 1.1 netlist is written for the shift
   simulation, which runs through all 32 chains.
 * Timing repair after the change may add buffers on new nets and size new cells only.
+  It runs twice: in the ECO stage on the global-route estimate, and after the detailed
+  route on the sign-off command's own extraction of the routed ECO layout
+  (``flow/eco_function_repair.tcl``, stage ``9_function_eco``), as the 1.0 ECO stage
+  does on ``6_final``. A second round that changes no cell leaves the routed layout as
+  it is.
 * Only the new and changed nets are routed again: those of every new cell and those that
   lost a pin to a removed cell or a moved endpoint, with the wires that the first route
   left cut at a routing tile edge. The route handling is that of the 1.0 ECO stage: a

@@ -23,9 +23,13 @@ report_check_types -max_slew -max_capacitance -violators -digits 3
 set block [ord::get_db_block]
 set channel [open $out/eco_changes.txt]
 foreach line [split [read $channel] \n] {
-  if {[lindex $line 0] eq "added"} { set eco_cell([lindex $line 1]) 1 }
+  # Names keep their escaped brackets, as the database gives them
+  if {[regexp {^added (\S+) } $line -> name]} { set eco_cell($name) 1 }
 }
 close $channel
+foreach name [array names eco_cell] {
+  if {[$block findInst $name] eq "NULL"} { error "ECO11 repair: no cell $name of eco_changes.txt" }
+}
 
 remove_fillers
 foreach inst [$block getInsts] {

@@ -45,16 +45,18 @@ while {1} {
 }
 # CELLS OF A FUNCTIONAL ECO
 # Cells that an ECO's record lists as added are drawn in a colour of their own.
-if {[info exists ::env(PICTURE_ADDED)] && $::env(PICTURE_ADDED) ne ""} {
-  set channel [open $::env(PICTURE_ADDED)]
-  foreach line [split [read $channel] \n] {
-    # Names keep their escaped brackets, so the line is split as text, not as a list.
-    if {![regexp {^added (\S+) } $line -> name]} { continue }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { error "picture: no cell $name of $::env(PICTURE_ADDED)" }
-    set unit_of($inst) eco
+if {[info exists ::env(PICTURE_ADDED)]} {
+  foreach changes $::env(PICTURE_ADDED) {
+    set channel [open $changes]
+    foreach line [split [read $channel] \n] {
+      # Names keep their escaped brackets, so the line is split as text, not as a list.
+      if {![regexp {^added (\S+) } $line -> name]} { continue }
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { error "picture: no cell $name of $changes" }
+      set unit_of($inst) eco
+    }
+    close $channel
   }
-  close $channel
 }
 
 set no_unit 0

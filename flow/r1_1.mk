@@ -104,7 +104,19 @@ $(R11_FLOW)/9_function_eco_grt.odb: $(R11_FLOW)/9_function_eco.stamp
 	$(ECO11_ENV) /usr/bin/time -f "eco11 repair %e s %M kB" $(OR_RUN) -log $(R11_FLOW)/9_function_eco.log \
 	  flow/eco_function_repair.tcl
 
+# A round that changed no cell leaves the routed layout as it was, and the router
+# would only redo its pin access, which takes most of its time here.
 $(R11_FLOW)/9_function_eco.odb: $(R11_FLOW)/9_function_eco_grt.odb flow/eco_function_route.tcl
+	@if grep -qx 'cells_added 0' $(R11_FLOW)/9_function_eco_changes.txt \
+	    && grep -qx 'cells_resized 0' $(R11_FLOW)/9_function_eco_changes.txt; then \
+	  echo "ECO11 repair changed no cell: 9_function_eco is 8_function"; \
+	  for ext in def v sdc odb; do cp $(R11_FLOW)/8_function.$$ext $(R11_FLOW)/9_function_eco.$$ext; done; \
+	else \
+	  $(MAKE) --no-print-directory eco11-route-9; \
+	fi
+
+.PHONY: eco11-route-9
+eco11-route-9:
 	$(call eco11_route,9_function_eco)
 
 .PHONY: r1.1-eco
