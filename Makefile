@@ -203,7 +203,7 @@ eco: $(B)/7_eco.gds
 # their own (build/r1.1/flow/eco_changes.txt and 9_function_eco_changes.txt for 1.1).
 PICTURE_ADDED ?=
 $(FINAL)_units.txt: $(FINAL).odb flow/picture.tcl
-	PICTURE_DB=$< PICTURE_CELLS=$@ PICTURE_ADDED=$(PICTURE_ADDED) $(OR_RUN) -log $(FINAL)_units.log flow/picture.tcl
+	PICTURE_DB=$< PICTURE_CELLS=$@ PICTURE_ADDED="$(PICTURE_ADDED)" $(OR_RUN) -log $(FINAL)_units.log flow/picture.tcl
 
 $(FINAL)_units.png: $(FINAL)_units.txt flow/picture.py
 	$(PYTHON_EXE) flow/picture.py $< $@
