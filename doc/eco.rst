@@ -107,8 +107,8 @@ Frozen against 1.0
 Sign-off
 --------
 
-``signoff/lakina_rcd_r1_1.toml`` includes the same locked limits as 1.0 and adds a
-``[frozen]`` table against ``build/flow/7_eco.odb`` that keeps placement, pins,
+``signoff/lakina_rcd_r1_1.toml`` judges ``build/r1.1/flow/9_function_eco``. It includes
+the same locked limits as 1.0 and adds a ``[frozen]`` table against ``build/flow/7_eco.odb`` that keeps placement, pins,
 pin_order, outline and clock_tree, with the new sinks excepted. ``files.synth`` is the
 1.1 netlist, so equiv compares the layout with it, and rtl compares it with the 1.1
 RTL. ``make signoff`` builds the 1.0 layout, then 1.1 by this ECO, signs 1.1 off in
@@ -117,6 +117,8 @@ the own checks on the 1.1 layout.
 
 The first run of this plan (``eco11``, runs/eco11.rst) met every frozen rule, routed
 clean and passed the equivalence check, but left setup on the request-word paths and
-the slew of 67 pins open: the reused 1.0 decode nets carry the new gates' loads, and the
-repair was not allowed to buffer them. Each reused net is to get a buffer of its own
-for the new loads in the next run.
+the slew of 67 pins open: the reused 1.0 decode nets carried the new gates' loads, and
+the repair was not allowed to buffer them. The branch buffers and the second repair
+round came from that run. With them (``eco11b``, runs/eco11b.rst) the 1.1 layout
+passed sign-off, with +104.9 ps on the request-word bound and no pin over the slew
+limit.

@@ -5,11 +5,9 @@ Lakina-RCD is one flat hard block, ``lakina_rcd``, that sits between the equaliz
 the sector decoder. These notes give the chip integrator what the block needs at its
 edge, for release 1.1. Release 1.1 is the release 1.0 layout (run ``flow6``, the frozen
 RTL of commit e549414, routed and repaired by its ECO stage) with the functional ECO of
-run ``eco11``, ``build/r1.1/flow/8_function``. Figures come from that layout and from the
-sign-off run inside its ``make signoff`` (``signoff-eco11``), both recorded in runs/,
-unless a figure names another run. That run leaves release 1.1 not signed off: setup on
-the request-word paths at SS misses by 137.8 ps and 67 pins miss the slew limit, both
-inside the block and both listed in signoff/pending. The boundary figures below that
+run ``eco11b``, ``build/r1.1/flow/9_function_eco``. Figures come from that layout and
+from the sign-off run inside its ``make signoff`` (``signoff-eco11b``, SIGNOFF PASS), both
+recorded in runs/, unless a figure names another run. The boundary figures below that
 name ``flow6`` were not measured again; the tree and the pins are those of release 1.0.
 
 Release 1.1
@@ -102,8 +100,8 @@ Clock insertion and skew
 ------------------------
 
 The equalizer and the decoder must be balanced against the insertion below. It is
-measured by the block's own clock check on the extracted layout of ``flow6``, in every
-mode and at every corner.
+measured by the block's own clock check on the extracted 1.1 layout, in every mode and
+at every corner, and the table names its run.
 
 .. include:: clock_table.rst
 
@@ -216,7 +214,7 @@ the same run and the 17.2 mW that the requirements give for the SRAMs. The stati
 above was analysed at the full 79.0 mW, so it is pessimistic. Both power figures are
 estimates, because they rest on the given SRAM figures and on the typical corner only.
 On the release 1.1 layout the workload power is 79.2 mW, and the SRAM share (55.8 mW)
-and the static drop (1.56%) are unchanged (``signoff-eco11``).
+and the static drop (1.56%) are unchanged (``signoff-eco11b``).
 
 Clock controller simulation
 ---------------------------

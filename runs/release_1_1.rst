@@ -97,3 +97,49 @@ for 20 minutes::
 The release bars allow no open item, so the listed misses fail here. runs/signoff.csv
 keeps release 1.0's figures: it is to be recorded again from the run that signs 1.1 off.
 
+
+Second ECO, sign-off and release run (runs eco11b, signoff-eco11b and release-1.1b)
+------------------------------------------------------------------------------------
+
+The same clone was pulled to commit 9aa316e (branch buffers and the repair round), and
+``make build/r1.1/flow/8_signoff/done`` reran the ECO stage (151 s) and its detailed
+route (3,255 s, one attempt), wrote the GDS and ran the sign-off command's extraction
+(274 s). After a pull to 9597262, ``make build/r1.1/flow/9_function_eco.gds`` ran the
+repair round on that extraction (143 s), which changed no cell, so ``9_function_eco``
+is ``8_function`` copied. The 1.0 stages were not run again: their content stamps were
+current. runs/eco11b.rst has the figures of the ECO.
+
+After a pull to 89f865e, whose pending list is empty, ``make signoff
+SIGNOFF_ARGS=--record`` took 56 minutes: 19 for the sign-off command and the rest for
+the views and own checks::
+
+   PASS  frozen       6 of 6 items passed, 268 s
+   PASS  electrical   19 of 19 items passed, 439 s
+   PASS  slack        63 of 63 items passed, 440 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lakina_rcd: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=====================================  ===============================================
+step                                   result
+=====================================  ===============================================
+views, views-check                     PASS, 13 loads
+views-check-bad                        PASS, six bad inputs rejected
+views-compare                          PASS, every arc of SS, TT and FF within 0.01 ps
+views-compare-bad                      PASS, the frame model (632 unsafe arcs) and the
+                                       shifted setup arc rejected
+scan shift, clock controllers          PASS, 32 chains and 5,408 flops; 20 handoffs
+                                       with one and with two pulses; 4 of 4 scan and
+                                       3 of 3 controller bad inputs rejected
+four-state run                         PASS, and both bad netlists rejected
+clock tree, SLVT share, targets        PASS, 0 misses; SLVT 1.2%; every target met,
+                                       10 of 10 self-test faults caught
+=====================================  ===============================================
+
+While the views ran, ``signoff run signoff/lakina_rcd_r1_1.toml --release -j 6 --out
+build/release11b`` judged the same layout against the recorded figures, in 23 minutes::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS lakina_rcd: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+This is release 1.1. The runs/signoff.csv that both runs used is the one committed with
+this record.

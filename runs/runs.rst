@@ -266,3 +266,37 @@ the tree they use ideal clocks. Each name has a record beside this file.
      - **SIGNOFF FAIL**, 27 passed; slack, electrical and record failed; record in
        runs/release_1_1.rst
 
+   * - eco11b
+     - 1.1 ECO with a branch buffer on each 1.0 net that new cells read, detailed route,
+       and a repair round on sign-off's extraction of the routed ECO layout, in the
+       clean clone (commits 9aa316e to 89f865e)
+     - +151.3 at global route on the request-word bound; +79.9 against the flow's
+       1,151 ps bound on the extraction, rclk +23.8
+     - +61.9 on the extraction (flow SDC)
+     - met (five endpoints inside the 5 ps repair margin)
+     - not printed by the incremental global route, which wrote no congestion report
+     - 0 router markers
+     - 1,533 cells added, 506 removed; the repair round changed nothing
+     - branch buffers isolate the new loads; record in runs/eco11b.rst
+   * - signoff-eco11b
+     - ``make signoff SIGNOFF_ARGS=--record`` in the clean clone: the sign-off command on
+       ``build/r1.1/flow/9_function_eco``
+     - +23.8 / 0 (request-word bound +104.9)
+     - met
+     - +1.9 (shift, FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 7,102.5 (51,302 placed cells)
+     - **SIGNOFF PASS**, 29 passed; 1.1 figures written to runs/signoff.csv; record in
+       runs/eco11b.rst
+   * - release-1.1b
+     - ``signoff run --release`` on eco11b's ``9_function_eco``, same clone (commit
+       89f865e, with the figures that signoff-eco11b recorded)
+     - +23.8
+     - met
+     - +1.9
+     - 0
+     - 0 router markers, 0 DRC
+     - 7,102.5 (51,302 placed cells)
+     - **SIGNOFF PASS**, 30 passed, record among them; release 1.1; record in
+       runs/release_1_1.rst

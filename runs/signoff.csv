@@ -1,17 +1,17 @@
 name,figure,value
 lakina_rcd,bench_bits_per_kcycle,2000
-lakina_rcd,bench_traffic_end_ns,22467
+lakina_rcd,bench_traffic_end_ns,22497
 lakina_rcd,bench_traffic_start_ns,1897
-lakina_rcd,cell_area_um2,7013.37
+lakina_rcd,cell_area_um2,7102.5
 lakina_rcd,core_area_um2,21269.7
 lakina_rcd,die_area_um2,21917.4
 lakina_rcd,excepted_endpoints,2876
 lakina_rcd,exceptions,39
-lakina_rcd,hold_slack_ns,0.002149
+lakina_rcd,hold_slack_ns,0.001893
 lakina_rcd,max_delays_ns,17.426
 lakina_rcd,period_ns,1.176
-lakina_rcd,power_mw,79.0168
+lakina_rcd,power_mw,79.2087
 lakina_rcd,setup_slack_ns,0.023821
-lakina_rcd,synth_cells,50134
-lakina_rcd,timed_endpoints,39873
-lakina_rcd,wire_length_um,273179
+lakina_rcd,synth_cells,48603
+lakina_rcd,timed_endpoints,40062
+lakina_rcd,wire_length_um,294927

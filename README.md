@@ -11,88 +11,80 @@ at-speed capture) on one layout and one clock tree. Release 1.1 adds the registe
 `TA_BYTES`, the count of TA-flagged bytes in the last sector, for the drive firmware's
 defect log, as a functional ECO on the release 1.0 layout.
 
-![release 1.1 layout by unit](runs/eco11_units.png)
+![release 1.1 layout by unit](runs/eco11b_units.png)
 
-The routed layout of release 1.1 (run `eco11`, 180.8 x 121.2 um die), cells coloured by
+The routed layout of release 1.1 (run `eco11b`, 180.8 x 121.2 um die), cells coloured by
 unit, with the cells that the ECO added in red: the normal detector's survivor banks
 along the north edge and the TA detector's along the south, the realignment banks on
 the west edge where the samples enter, the reversal buffers and the output FIFO east of
 the middle, and the PLL keep-out in the north-east corner. The ECO's gates lie between the
 two detector arrays, beside the target tables whose entries the read data selects, and
 at the south-east beside the register file and the FIFO. `make picture
-FINAL=build/r1.1/flow/8_function PICTURE_ADDED=build/r1.1/flow/eco_changes.txt` draws it.
+FINAL=build/r1.1/flow/9_function_eco PICTURE_ADDED="build/r1.1/flow/eco_changes.txt
+build/r1.1/flow/9_function_eco_changes.txt"` draws it.
 
 ## Status
 
-**Release 1.1 is not signed off; release 1.0 stays the signed-off release.** In a clean
-clone with the locked limits beside it, make rebuilt the release 1.0 layout byte for
-byte from committed files (`rebuild-1.0`), and `make signoff` then built release 1.1 by
-its ECO and ran the sign-off command on it (`signoff-eco11`): **SIGNOFF FAIL, 27
-checks passed, failed: slack, electrical, record**. Function, equivalence with the 1.1
-netlist, the frozen check against 1.0, routing, DRC, LVS, the grid, static drop, power,
-crossings, hold everywhere and setup in every other mode and corner pass. Two misses
-remain, both caused by the ECO's loads on 1.0 nets that its own repair was not allowed
-to buffer:
+**Release 1.1 is signed off.** In a clean clone with the locked limits beside it, make
+rebuilt the release 1.0 layout byte for byte from committed files (`rebuild-1.0`).
+`make signoff SIGNOFF_ARGS=--record` then built release 1.1 by its ECO (run `eco11b`:
+logic diff, ECO with branch buffers, route, sign-off extraction and a repair round that
+found nothing to change) and gave **SIGNOFF PASS lakina_rcd: 29 passed**
+(`signoff-eco11b`), writing the 1.1 figures to runs/signoff.csv. The views, their
+loading check, the model comparison, their bad inputs and every own check passed in the
+same make call. From the same clone, `signoff run signoff/lakina_rcd_r1_1.toml
+--release` gave **SIGNOFF PASS lakina_rcd: 30 passed**, the record check among them
+(`release-1.1b`, runs/release_1_1.rst). signoff/pending is empty.
 
-- setup in func and capture at SS, -137.8 ps on the request-word bound (1,176 ps) from
-  `u_regs.u_port.addr_q[1]` to `rdata_q[27]`, 24 endpoints (1.0: +47.9 ps on the same
-  group);
-- slew at SS, 67 pins over 320 ps, worst 401.8 ps at the ECO gate `eco11_cell571`.
-
-The record check fails because the ECO moves the recorded figures. The three rows
-stand in signoff/pending with their cause and the next step (runs/eco11.rst). The
-views, their loading check, the model comparison and every own check pass on the 1.1
-layout; the four-state run passed once its bench expected the new `ID`, in a make call
-of its own (runs/release_1_1.rst).
-
-From the same clone, `signoff run signoff/lakina_rcd_r1_1.toml --release` on the same
-layout gave **SIGNOFF FAIL: 27 passed; failed: slack, electrical, record**, as the
-release bars allow nothing open (runs/release_1_1.rst). There is therefore no release
-1.1 yet.
+The clone's stages were built by several make calls as the commits came: the 1.0
+layout at commit 8eb8e52, the 1.1 ECO and its route at 9aa316e, the repair round at
+9597262, and the sign-off at 89f865e. Each later call reran only the stages whose
+inputs had changed in content.
 
 ## Targets and measured results
 
-Every figure is from `signoff-eco11` (the sign-off run on `build/r1.1/flow/8_function`
-in the clean clone) or from the own checks in the same `make signoff`, unless the row
-names another run (runs/runs.rst). Figures on SRAM paths, power and static drop rest on
-the kit's typical-only SRAM views and on the requirements' SRAM power figures, so they
-are estimates.
+Every figure is from `signoff-eco11b` (the sign-off run on
+`build/r1.1/flow/9_function_eco` in the clean clone) or from the own checks in the same
+`make signoff`, unless the row names another run (runs/runs.rst). Figures on SRAM
+paths, power and static drop rest on the kit's typical-only SRAM views and on the
+requirements' SRAM power figures, so they are estimates.
 
 | target | requirement | measured on release 1.1 | run |
 |---|---|---|---|
-| rclk | 850 MHz at SS, 5% OCV, extracted | **missed**: -137.8 ps at SS in func and capture on the request-word bound, 24 endpoints; met in shift and at TT and FF | `signoff-eco11` |
-| cclk | 800 MHz at SS | met | `signoff-eco11` |
-| hold | 8 ps uncertainty, SS and FF | met everywhere, worst +2.35 ps (shift, FF); +4.5 ps in func at FF | `signoff-eco11` |
-| throughput | 2 bits per rclk | 2000 bits per 1000 cycles | `signoff-eco11` (bench) |
-| port budgets | 470 / 560 / 2500 / 5000 ps | `sdc`, `clocks` and `constrained` pass | `signoff-eco11` |
-| slew, capacitance | Liberty and SDC limits | **missed**: 67 pins over 320 ps at SS, worst 401.8 ps; capacitance met | `signoff-eco11` |
-| skew in rclk and cclk | at most 80 ps in every mode | rclk 41.0 ps, cclk 74.2 ps (capture, SS; 69.3 ps on 1.0), table below | own clock check, extracted |
-| insertion | at most 350 ps from the pin | rclk 312.6 ps (capture, SS), cclk 228.2 ps, table below | own clock check, extracted |
-| SLVT share | at most 35% | 1.2% (617 of 50,650 cells) | own check |
-| utilization | 53% at start | 52.7% of the usable core at floorplan (1.0); 52.7% placed and routed | `flow6`, `signoff-eco11` |
-| outline | 1.5 to 1, frozen die | core 178.6 x 119.1 um (1.500), die 180.8 x 121.2 um, unchanged from 1.0 | `signoff-eco11` |
-| static IR drop | 2% per rail | 1.56% VDD (10.9 mV), estimate (79.2 mW workload power, estimate) | `signoff-eco11` |
-| DRC, LVS, routing | clean | 0 router markers; 0 DRC markers in the windows that the deck ran; LVS passes | `signoff-eco11` |
-| scan | 32 chains, rclk within 10% | 30 rclk (172 to 174 flops), 1 cclk (127), 1 regclk (80); shift through all 32 chains (5,408 flops) passes on the 1.1 netlist | own checks |
+| rclk | 850 MHz at SS, 5% OCV, extracted | met, +23.8 ps at SS in func and capture; +104.9 ps on the request-word bound | `signoff-eco11b` |
+| cclk | 800 MHz at SS | met | `signoff-eco11b` |
+| hold | 8 ps uncertainty, SS and FF | met everywhere, worst +1.9 ps (shift, FF); +4.9 ps in func at FF | `signoff-eco11b` |
+| throughput | 2 bits per rclk | 2000 bits per 1000 cycles | `signoff-eco11b` (bench) |
+| port budgets | 470 / 560 / 2500 / 5000 ps | `sdc`, `clocks` and `constrained` pass | `signoff-eco11b` |
+| slew, capacitance | Liberty and SDC limits | met, worst slew 304.1 ps of 320 at SS, worst load 16.7 of 23.0 fF | `signoff-eco11b` |
+| skew in rclk and cclk | at most 80 ps in every mode | rclk 41.0 ps, cclk 70.8 ps (capture, SS; 69.3 ps on 1.0), table below | own clock check, extracted |
+| insertion | at most 350 ps from the pin | rclk 311.4 ps (capture, SS), cclk 225.0 ps, table below | own clock check, extracted |
+| SLVT share | at most 35% | 1.2% (617 of 51,302 cells) | own check |
+| utilization | 53% at start | 52.7% of the usable core at floorplan (1.0); 53.0% of the core placed and routed | `flow6`, `signoff-eco11b` |
+| outline | 1.5 to 1, frozen die | core 178.6 x 119.1 um (1.500), die 180.8 x 121.2 um, unchanged from 1.0 | `signoff-eco11b` |
+| static IR drop | 2% per rail | 1.56% VDD (10.9 mV), estimate (79.2 mW workload power, estimate) | `signoff-eco11b` |
+| DRC, LVS, routing | clean | 0 router markers; 0 DRC markers in the windows that the deck ran; LVS passes | `signoff-eco11b` |
+| scan | 32 chains, rclk within 10% | 30 rclk (172 to 174 flops), 1 cclk, 1 regclk; shift through all 32 chains (5,408 flops) passes on the 1.1 netlist | own checks |
 | clock controllers | 20 handoffs, one and two pulses | pass on the 1.1 netlist, and three bad inputs rejected | own checks (`make occ`) |
-| placed cells | about 50,000 (estimate) | 50,650 placed (48,603 synthesized for 1.1) | `signoff-eco11` |
-| coverage, mutants | 90%; 85% and 70% | 100% of lines and branches; 28 of 30 and 19 of 20 | `signoff-eco11` |
+| placed cells | about 50,000 (estimate) | 51,302 placed (48,603 synthesized for 1.1) | `signoff-eco11b` |
+| coverage, mutants | 90%; 85% and 70% | 100% of lines and branches; 28 of 30 and 19 of 20 | `signoff-eco11b` |
 
 The own clock check reads skew and insertion from the clock pin through the controller
 to every flop and SRAM clock pin, per clock, mode and corner, on the extracted 1.1
-layout (`make own-checks`; doc/clock_table.rst, run `eco11`). Every entry meets 80 ps
-and 350 ps. The 27 new flops hang on existing rclk leaf buffers, and rclk's figures
-moved by at most 3.4 ps from release 1.0; cclk's capture skew rose from 69.3 to 74.2 ps
-at SS on the new extraction, although the ECO did not touch its tree.
+layout (`make own-checks`; doc/clock_table.rst, run `eco11b`). Every entry meets 80 ps
+and 350 ps. The 27 new flops hang on existing rclk leaf buffers. Against release 1.0
+(`flow6`) every figure moved by at most 3.2 ps, cclk's too, although the ECO did not
+touch its tree. The cause was not analysed; the wires routed again beside the tree are
+the likely one, since they change its extracted load.
 
 | clock | mode | skew SS / TT / FF (ps) | insertion SS / TT / FF (ps) |
 |---|---|---|---|
-| rclk | func | 41.0 / 33.7 / 32.6 | 290.1 / 230.0 / 202.1 |
-| rclk | shift | 40.9 / 33.7 / 32.7 | 301.5 / 233.0 / 200.0 |
-| rclk | capture | 40.9 / 33.7 / 32.6 | 312.6 / 245.1 / 212.6 |
-| cclk | func | 17.2 / 15.7 / 15.4 | 164.5 / 130.1 / 113.4 |
-| cclk | shift | 17.2 / 15.7 / 15.3 | 220.0 / 166.6 / 139.3 |
-| cclk | capture | 74.2 / 52.6 / 41.1 | 228.2 / 174.0 / 146.0 |
+| rclk | func | 41.0 / 34.6 / 33.6 | 289.0 / 229.8 / 202.0 |
+| rclk | shift | 41.0 / 34.6 / 33.5 | 301.3 / 233.5 / 200.4 |
+| rclk | capture | 41.0 / 34.6 / 33.6 | 311.4 / 244.9 / 212.5 |
+| cclk | func | 17.4 / 16.0 / 15.6 | 164.3 / 130.1 / 113.4 |
+| cclk | shift | 17.4 / 16.0 / 15.6 | 218.7 / 165.8 / 138.8 |
+| cclk | capture | 70.8 / 50.3 / 39.5 | 225.0 / 171.8 / 144.5 |
 
 ## Release 1.1
 
@@ -109,42 +101,43 @@ compares every endpoint's cone with the 1.0 netlist and settles the 3,603 that d
 in structure by SAT proofs: 27 new registers (the write side's count and done pulse,
 and `TA_BYTES` itself) and 13 read data bits differ. The patch reuses 139 frozen nets
 that are proved equal, is mapped again for delay, and goes into the 1.0 layout by the
-ECO stage (`flow/eco_function.tcl`, doc/eco.rst, runs/eco11.rst):
+ECO stage (`flow/eco_function.tcl`, doc/eco.rst). A new cell never loads a 1.0 net:
+each 1.0 net that the patch reads gets a branch buffer beside its driver. After the
+route, a second repair round reads the sign-off command's extraction of the ECO layout
+(`flow/eco_function_repair.tcl`); on run `eco11b` it found nothing to repair, so the
+final layout `9_function_eco` is the routed ECO layout (runs/eco11b.rst).
 
 | ECO figure | value |
 |---|---|
-| cells added | 881 (854 patch cells and the 27 new flops) |
+| cells added | 1,533 (854 patch cells, the 27 new flops and 652 branch buffers); none in the second round |
 | cells removed | 506 (the 1.0 gates of the replaced read data cones) |
 | cells resized, cells moved | 0, 0 |
-| nets routed again | 1,774 cleared and routed by the ECO; 2,618 whose wires differ from 1.0 by the frozen check's count (the difference between the two was not analysed) |
-| new clock sinks | 27, on 6 existing leaf buffers of rclk, each at most 11.2 um from its buffer |
+| nets routed again | 2,434 cleared and routed by the ECO; 3,461 whose wires differ from 1.0 by the frozen check's count (the difference between the two was not analysed) |
+| new clock sinks | 27, on 6 existing leaf buffers of rclk, each at most 8.4 um from its buffer |
 | scan | the 27 new flops in 14 of the 30 rclk chains, at most two each; rclk chains of 172 to 174 flops |
 | frozen against 1.0 | PASS, 6 of 6 items: placement, pins, pin order, outline and clock tree, with the new sinks and removed cells excepted (signoff/lakina_rcd_r1_1_frozen.toml) |
 
 Slack and other figures against release 1.0 (both from sign-off with extracted
-parasitics, `signoff-flow6-eco` and `signoff-eco11`):
+parasitics, `signoff-flow6-eco` and `signoff-eco11b`):
 
-| figure | release 1.0 (`signoff-flow6-eco`) | release 1.1 (`signoff-eco11`) |
+| figure | release 1.0 (`signoff-flow6-eco`) | release 1.1 (`signoff-eco11b`) |
 |---|---|---|
-| setup, func and capture, SS | +23.8 ps | -137.8 ps (request-word bound) |
-| setup, func, TT / FF | +238.4 / +329.8 ps | +237.4 / +329.7 ps |
-| setup, shift, SS / TT / FF | +999.5 / +1049.2 / +1078.6 ps | +995.1 / +1046.1 / +1076.3 ps |
-| hold, func SS / TT / FF | +24.0 / +12.9 / +5.9 ps | +22.1 / +12.8 / +4.5 ps |
-| hold, shift FF (worst) | +2.1 ps | +2.35 ps |
-| pins over the slew limit | 0 | 67 |
-| placed cells, cell area | 50,275, 7,013.4 um2 | 50,650, 7,055.3 um2 |
-| wire length | 273,179 um | 291,512 um |
+| setup, func and capture, SS | +23.8 ps | +23.8 ps (the same rclk path) |
+| setup, request-word bound, SS | +47.9 ps | +104.9 ps |
+| setup, func, TT / FF | +238.4 / +329.8 ps | +237.0 / +329.3 ps |
+| setup, shift, SS / TT / FF | +999.5 / +1049.2 / +1078.6 ps | +994.9 / +1045.9 / +1076.2 ps |
+| hold, func SS / TT / FF | +24.0 / +12.9 / +5.9 ps | +21.9 / +12.0 / +4.9 ps |
+| hold, shift FF (worst) | +2.1 ps | +1.9 ps |
+| pins over the slew limit | 0 | 0 (worst 304.1 ps of 320) |
+| placed cells, cell area | 50,275, 7,013.4 um2 | 51,302, 7,102.5 um2 |
+| wire length | 273,179 um | 294,927 um |
 | workload power, static drop | 79.0 mW, 1.56% | 79.2 mW, 1.56% |
 
-The ECO's gates reuse 1.0 address decode nets that already had fanouts of 15 to 29,
-and the resizer held every net that a 1.0 cell drives (a net whose loads it may not
-touch cannot be buffered, RSZ-3006), so the added loads and their long wires slowed
-the 1.0 read data paths too: the worst endpoint, `rdata_q[27]`, is a bit that the ECO
-did not change. The flow's global-route estimate read these paths about 200 ps worse
-than extraction, and the ECO's repair therefore judged the new bits only against the
-unchanged ones, which were no better. The next step is to give each reused net one new
-buffer beside its driver for the new loads, and to repair on sign-off's extraction as
-the 1.0 ECO stage does (runs/eco11.rst).
+The request-word bound gained because the ECO removed the 1.0 read mux gates of the 13
+replaced bits from the address decode nets, and the new gates hang on branch buffers.
+The first attempt (`eco11`, runs/eco11.rst) loaded those decode nets directly and
+missed the bound by 137.8 ps and the slew limit at 67 pins, since the repair may not
+buffer a net that 1.0 cells load.
 
 ## Release 1.0
 
@@ -170,7 +163,8 @@ Nothing stayed open against that sign-off. The views of the current flow have a 
 and an early Liberty model per corner in place of the single model of release 1.0,
 whose earliest clock-to-output was taken from its latest path. A clean clone rebuilt
 the release 1.0 layout byte for byte from committed files before the 1.1 ECO
-(`rebuild-1.0`, runs/release_1_1.rst).
+(`rebuild-1.0`, runs/release_1_1.rst). runs/signoff.csv now holds release 1.1's
+figures (`signoff-eco11b`); 1.0's are in its history at commit 71ff1b5.
 
 ## Layout of the repository
 
@@ -224,8 +218,10 @@ the pins named if the router stops on a pin without access three times), and ref
 Release 1.1 adds `make r1.1-sources` (the patched copy in `build/r1.1/src`),
 `make r1.1-synth` (1.1 synthesis with the 1.0 settings), and `make r1.1-eco`, which runs
 the logic diff (`scripts/eco_diff.py`), the functional ECO on `build/flow/7_eco.odb`
-(`flow/eco_function.tcl`) and its route (`flow/eco_function_route.tcl`), and writes
-`build/r1.1/flow/8_function.*` with its GDS (doc/eco.rst).
+(`flow/eco_function.tcl`) and its route (`flow/eco_function_route.tcl`) into
+`build/r1.1/flow/8_function.*`, the sign-off command's extraction of that layout, and
+the repair round on it (`flow/eco_function_repair.tcl`), and writes the final
+`build/r1.1/flow/9_function_eco.*` with its GDS (doc/eco.rst).
 
 `make signoff` rebuilds everything from a clean checkout: the 1.0 layout, then release
 1.1 by its ECO. It checks the committed frozen table against the ECO's record, runs the
@@ -258,7 +254,7 @@ signoff/pending is empty. Left open or noticed:
 - The cclk controller's own flops are lined up with the func arrival of their domain.
   In capture the domain takes its pulses through the pulse gate, about 60 ps later, so
   cclk's worst skew moved from func (73.8 ps on `flow5`) to capture (69.3 ps at SS on
-  `flow6`). Lining the flops up between the two modes' arrivals would leave both near
+  `flow6`, 70.8 ps on `eco11b`). Lining the flops up between the two modes' arrivals would leave both near
   35 ps; that changes the tree stage and waits for the next full run.
 - The flow SDC counts every scan input from sclk's mean arrival over the whole block,
   while capture counts the register chain's `scan_in[31]` from the register domain's
@@ -285,9 +281,15 @@ signoff/pending is empty. Left open or noticed:
   and a chip budget should use 40.4 mW of the 79.0 mW.
 - The ECO copies a patch that is mapped again for delay, so its gates are not the 1.1
   synthesized netlist's; the equivalence check proves the layout against that netlist.
-  The global-route estimate of the flow reads the request-word paths about 200 ps worse
-  than sign-off's extraction (runs/eco11.rst), so the ECO's own repair judged those
-  paths only against the unchanged bits.
+  The flow's global-route estimate read the request-word paths of the first ECO run
+  about 200 ps worse than sign-off's extraction (runs/eco11.rst), which is why the ECO
+  repairs a second time on the extraction.
+- runs/signoff.csv holds release 1.1's figures since `signoff-eco11b`. A sign-off of
+  the 1.0 layout from this commit (`make signoff-r1.0`, not run) would therefore fail
+  its record check, since wire length and synthesized cells differ by more than 2%.
+  Release 1.0's figures stay in the file's history (commit 71ff1b5).
+- The ECO's route ran once; its DRT-1231 handling (three attempts, the stuck nets
+  routed again) was not exercised on release 1.1.
 - A `crst_n` edge that falls inside the setup window of the count flops (review finding
   E1) cannot be simulated at zero delay; the fix rests on its structure, and the FIFO
   unit bench checks the count of every done pulse across resets.
