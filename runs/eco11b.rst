@@ -77,9 +77,9 @@ placed cells, cell area           50,650, 7,055.3 um2    51,302, 7,102.5 um2
 wire length                       291,512 um             294,927 um
 ================================  =====================  ======================
 
-The request-word bound now has more slack than on release 1.0 (+47.9 ps): the ECO
-removed the 1.0 read mux gates of the 13 replaced bits from the decode nets, and the
-new gates hang on branch buffers. The worst hold is 0.26 ps below 1.0's, on a shift
+The request-word bound now has more slack than on release 1.0 (+47.9 ps). This was not
+traced path by path; the likely cause is that the ECO removed the 1.0 read mux gates of
+the 13 replaced bits from the decode nets, while the new gates hang on branch buffers. The worst hold is 0.26 ps below 1.0's, on a shift
 path at FF, with the 8 ps hold uncertainty inside it. The record check wrote the 1.1
 figures to runs/signoff.csv, so from this commit a sign-off of the 1.0 layout
 (``make signoff-r1.0``) fails only its record check. Release 1.0's figures remain in

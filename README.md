@@ -133,8 +133,9 @@ parasitics, `signoff-flow6-eco` and `signoff-eco11b`):
 | wire length | 273,179 um | 294,927 um |
 | workload power, static drop | 79.0 mW, 1.56% | 79.2 mW, 1.56% |
 
-The request-word bound gained because the ECO removed the 1.0 read mux gates of the 13
-replaced bits from the address decode nets, and the new gates hang on branch buffers.
+The gain on the request-word bound was not traced path by path. The likely cause is
+that the ECO removed the 1.0 read mux gates of the 13 replaced bits from the address
+decode nets, while the new gates hang on branch buffers.
 The first attempt (`eco11`, runs/eco11.rst) loaded those decode nets directly and
 missed the bound by 137.8 ps and the slew limit at 67 pins, since the repair may not
 buffer a net that 1.0 cells load.
