@@ -202,9 +202,9 @@ the 1.1 RTL and testbench, the tests of both reference models and the 1.1 unit b
 of the FIFO, register block and clock controllers, the flow through global and detailed
 placement (failing on an unconstrained endpoint, an unmatched constraint, an illegal
 macro or an unconnected supply), `signoff run --early` on the placed database, and the
-floorplan and scan target check with its self-test. It passed all 11 steps in 877 s on
-a clean clone of commit 0c803b0 with the locked limits beside it (the later commits
-change documents only).
+floorplan and scan target check with its self-test. It passed all 11 steps in 1,007 s
+on a clean clone of commit d1cd287 with the locked limits beside it and an empty HOME
+(the later commits change documents only).
 
 The 1.0 flow runs stage by stage, each stage rerun only when the content of its inputs
 or settings changes: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `repair` (after
