@@ -167,7 +167,7 @@ final: $(B)/6_final.gds
 export ECO_SPEF_DIR := $(B)/6_signoff/parasitics
 
 $(B)/6_signoff/done: $(B)/6_final.gds
-	signoff run signoff/lakina_rcd.toml -D flow=$(B) -D layout=$(B)/6_final --only parasitics \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(B) -D layout=$(B)/6_final --only parasitics \
 	  -j $(FLOW_THREADS) --out $(B)/6_signoff
 	@for corner in $(LIB_CORNER) $(FAST_CORNER); do \
 	  test -s $(ECO_SPEF_DIR)/$$corner.spef || { echo "no $$corner extraction in $(ECO_SPEF_DIR)"; exit 1; }; done
@@ -250,22 +250,42 @@ OWN_LAYOUT_DB    := $(FINAL).odb
 OWN_SCAN_NETLIST := $(FINAL).v
 include flow/views.mk
 include flow/own_checks.mk
-include flow/r1_1.mk
 
 # SIGN-OFF
 # The GDS is built, the sign-off command runs in full, then the hand-off views, their
-# loading check and the own checks on the final layout. Every step runs even when one before it
-# fails, and the target fails if any did.
+# loading check, the model comparison and the own checks on the final layout. Every
+# step runs even when one before it fails, and the target fails if any did.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which later
-# runs are compared with. make signoff signs off release 1.1 (flow/r1_1.mk), and
-# signoff-r1.0 the 1.0 layout that it starts from.
-SIGNOFF_CORES ?= 8
-SIGNOFF_ARGS  ?=
-.PHONY: signoff signoff-r1.0
-signoff-r1.0: $(FINAL).gds
+# runs are compared with.
+SIGNOFF_CONFIG ?= signoff/lakina_rcd_950.toml
+SIGNOFF_CORES  ?= 8
+SIGNOFF_ARGS   ?=
+VIEWS_JOBS     ?= 4
+.PHONY: signoff signoff-r1.0 signoff-r1.1
+signoff: $(FINAL).gds
 	@status=0; \
-	signoff run signoff/lakina_rcd.toml -D flow=$(B) -D layout=$(FINAL) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(B) -D layout=$(FINAL) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory -k views-check views-check-bad || status=1; \
+	$(MAKE) --no-print-directory -k -j $(VIEWS_JOBS) views-check views-check-bad || status=1; \
+	{ $(MAKE) --no-print-directory -j $(VIEWS_JOBS) views-compare && $(MAKE) --no-print-directory views-compare-bad; } || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
+
+# EARLIER RELEASES
+# Each earlier release is rebuilt and signed off from its own commit: make unpacks the
+# commit into a folder under build/release and runs that commit's make signoff there,
+# with its own build folder, limits and runs/signoff.csv. Only the tools and settings
+# named here pass into it. No lock lies beside that folder, so its lock check reads N/A.
+RELEASE_1.0 := 71ff1b5a5eea665fe6066048d735c868ec1cbe11
+RELEASE_1.1 := c7be1819616dc05b7ad0a9a3925d9816f5658759
+RELEASE_DIR := build/release
+RELEASE_ENV  = env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE)
+
+$(RELEASE_DIR)/r%/.unpacked:
+	rm -rf $(RELEASE_DIR)/r$*
+	mkdir -p $(RELEASE_DIR)/r$*
+	git archive $(RELEASE_$*) | tar -x -C $(RELEASE_DIR)/r$*
+	touch $@
+
+signoff-r1.0 signoff-r1.1: signoff-r%: $(RELEASE_DIR)/r%/.unpacked
+	$(RELEASE_ENV) $(MAKE) -C $(RELEASE_DIR)/r$* signoff SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_ARGS="$(SIGNOFF_ARGS)"

@@ -39,8 +39,8 @@
   "clocks": [
     {
       "port": "rclk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
+      "period_ns": 1.0526,
+      "target_ns": 1.0526
     },
     {
       "port": "cclk",

@@ -1,3 +1,3 @@
-create_clock -name rclk -period 1176 [get_ports rclk]
-set_clock_uncertainty -setup 35 [get_clocks rclk]
+create_clock -name rclk -period 1052.6 [get_ports rclk]
+set_clock_uncertainty -setup 31.6 [get_clocks rclk]
 set_clock_uncertainty -hold 8 [get_clocks rclk]

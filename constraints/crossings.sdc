@@ -5,8 +5,8 @@
 # no meaning there.
 set write_pointer [get_pins u_out_fifo.u_wr_gray_sync.sync_q1*/D]
 set read_pointer [get_pins u_out_fifo.u_rd_gray_sync.sync_q1*/D]
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks rclk] -to $write_pointer
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks cclk] -to $read_pointer
+set_max_delay -ignore_clock_latency 1052.6 -from [get_clocks rclk] -to $write_pointer
+set_max_delay -ignore_clock_latency 1052.6 -from [get_clocks cclk] -to $read_pointer
 set_false_path -hold -from [get_clocks rclk] -to $write_pointer
 set_false_path -hold -from [get_clocks cclk] -to $read_pointer
 
@@ -15,7 +15,7 @@ set_false_path -hold -from [get_clocks cclk] -to $read_pointer
 set write_ready [get_pins u_out_fifo.u_wr_ready_sync.sync_q1*/D]
 set read_ready [get_pins u_out_fifo.u_rd_ready_sync.sync_q1*/D]
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks rclk] -to $write_ready
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks cclk] -to $read_ready
+set_max_delay -ignore_clock_latency 1052.6 -from [get_clocks cclk] -to $read_ready
 set_false_path -hold -from [get_clocks rclk] -to $write_ready
 set_false_path -hold -from [get_clocks cclk] -to $read_ready
 
@@ -24,7 +24,7 @@ set_false_path -hold -from [get_clocks cclk] -to $read_ready
 # bounded by the period of the side that samples it.
 set request_level [get_pins u_regs.u_req_sync.sync_q1*/D]
 set acknowledge_level [get_pins u_regs.u_ack_sync.sync_q1*/D]
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks $register_clock] -to $request_level
+set_max_delay -ignore_clock_latency 1052.6 -from [get_clocks $register_clock] -to $request_level
 set_max_delay -ignore_clock_latency 5000 -from [get_clocks rclk] -to $acknowledge_level
 set_false_path -hold -from [get_clocks $register_clock] -to $request_level
 set_false_path -hold -from [get_clocks rclk] -to $acknowledge_level
@@ -33,7 +33,7 @@ set_false_path -hold -from [get_clocks rclk] -to $acknowledge_level
 # acknowledge falls, and rclk acts on them only once the request has passed its
 # synchronizer. One rclk period bounds them, within the two that the request takes.
 set request_words [get_cells {u_regs.u_port.we_q* u_regs.u_port.addr_q* u_regs.u_port.wdata_q*}]
-set_max_delay -ignore_clock_latency 1176 -from $request_words -to [get_clocks rclk]
+set_max_delay -ignore_clock_latency 1052.6 -from $request_words -to [get_clocks rclk]
 set_false_path -hold -from $request_words -to [get_clocks rclk]
 
 # Read data is loaded before the acknowledge rises and held while it is high, and the

@@ -55,7 +55,7 @@ set_false_path -to [get_pins {u_occ_rclk.u_scan_en_sync.sync_q1*/D u_occ_cclk.u_
 # request-word bound lost 12.6 ps of setup and the scan inputs 12.7 ps of hold at FF
 # between the two (runs/signoff.rst). The flow holds both tighter than the
 # specification; the mode SDCs, which sign-off reads, keep the specification's figures.
-set_max_delay -ignore_clock_latency 1151 -from $request_words -to [get_clocks rclk]
+set_max_delay -ignore_clock_latency 1027.6 -from $request_words -to [get_clocks rclk]
 set_input_delay {*}$test_clock -min -20 [get_ports {scan_in[*]}]
 
 # The SRAM inputs need 50 ps of hold, and the global-route estimate read their hold

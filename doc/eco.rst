@@ -7,6 +7,10 @@ It goes in as a functional ECO on the signed-off layout of release 1.0: the 1.0 
 stay where they are, the new logic goes into free sites, and only the nets that change
 are routed again.
 
+The scripts, patches and configuration named here are those of release 1.1's commit
+(c7be181). Release 2.0 folds the patches into the sources, and ``make signoff-r1.1``
+builds release 1.1 from that commit under ``build/release/r1.1``.
+
 Sources
 -------
 

@@ -312,9 +312,10 @@ fix. The 53% starting utilization on a 1.5 to 1 rectangle gave a core of 178.632
 40 um PLL keep-out at the north-east corner. Any later RTL change names the report,
 review finding or failing test that calls for it.
 
-Release 1.1 adds ``TA_BYTES`` and the new ``ID`` as a functional ECO on the release
-1.0 layout. The frozen RTL stays in rtl/, and the change is a patch in eco/r1.1/ that
-make applies to a copy (:doc:`eco`).
+Release 1.1 added ``TA_BYTES`` and the new ``ID`` as a functional ECO on the release
+1.0 layout, with the change held as a patch on the frozen RTL (:doc:`eco`). Release 2.0
+folds that patch into rtl/, which is frozen again for the 950 MHz layout once the
+changes for speed are in.
 
 Clocks, modes and resets
 ------------------------

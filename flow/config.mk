@@ -32,7 +32,7 @@ export MACRO_LEFS      := $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).le
 # SYNTHESIS
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN.
 export DONT_USE_CELLS  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-export SYNTH_PERIOD_PS := 1176
+export SYNTH_PERIOD_PS := 1053
 export SYNTH_ADDER_MAP := $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 export ABC_SCRIPT      := $(FLOW_HOME)/scripts/abc_speed.script
 export ABC_DRIVER      := BUFx2_ASAP7_75t_$(firstword $(VT_FLAVOURS))

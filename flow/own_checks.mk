@@ -8,7 +8,7 @@ OWN_LAYOUT_DB     ?= $(OWN_BUILD)/6_final.odb
 OWN_SCAN_NETLIST  ?= $(OWN_BUILD)/6_final.v
 OWN_SCAN_CHAINS   ?= $(OWN_BUILD)/scan_chains.txt
 OWN_FLOORPLAN_DB  ?= $(OWN_BUILD)/2_floorplan.odb
-# The simulations come from the release's own tests (build/r1.1/src/tests for 1.1).
+# The simulations come from the release's own tests.
 OWN_TESTS         ?= tests
 OWN_CLOCK_DB      ?= $(OWN_LAYOUT_DB)
 # One CORNER.spef per corner, as the views target and signoff write them.

@@ -151,7 +151,7 @@ if {[regexp {^model_(\w+)$} $load -> corner]} {
     }
   }
 
-  create_clock -name rclk -period 1176 [get_ports rclk]
+  create_clock -name rclk -period 1052.6 [get_ports rclk]
   create_clock -name cclk -period 1250 [get_ports cclk]
   create_clock -name regclk -period 5000 [get_ports regclk]
   set_propagated_clock [all_clocks]

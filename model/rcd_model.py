@@ -41,6 +41,7 @@ DELAY_EXTRA = PACKAGE["DELAY_EXTRA"]
 MARK_TAP = PACKAGE["MARK_TAP"]
 SECTOR_QUEUE_DEPTH = PACKAGE["SECTOR_QUEUE_DEPTH"]
 MARK_QUEUE_DEPTH = PACKAGE["MARK_QUEUE_DEPTH"]
+FIFO_DEPTH = PACKAGE["FIFO_DEPTH"]
 
 PM_MASK = (1 << PM_WIDTH) - 1
 PM_HALF = 1 << (PM_WIDTH - 1)
@@ -341,33 +342,54 @@ def mark_queue(marks, push_times, pop_times, depth=MARK_QUEUE_DEPTH):
 
 # OUTPUT FIFO POLICY
 
-def fifo_policy(entries, free_counts):
+def fifo_policy(entries, free_counts, resets=None, ta_bytes=0):
     """Apply the write-side overflow rules.
 
     entries are Result.entries rows and free_counts the free entries that the write
-    side sees at each of them. Returns the written entries and the status.
+    side sees at each of them. resets maps an entry index to "rrst" or "crst", a reset
+    that asserts before that entry. Returns the written entries and the status, in
+    which ta_bytes is TA_BYTES after the last entry, starting from the given value.
     """
     written = []
-    status = {"fifo_overflow": False, "sector_dropped": False, "drop_count": 0}
+    status = {"fifo_overflow": False, "sector_dropped": False, "drop_count": 0, "ta_bytes": ta_bytes}
+    resets = resets or {}
     state = "idle"
-    for entry, free in zip(entries, free_counts):
+    count = 0
+    for index, (entry, free) in enumerate(zip(entries, free_counts)):
         word, beat, first, last = entry
+
+        # either reset drops the sector in progress, and rrst_n clears the registers
+        if index in resets:
+            state = "idle"
+            if resets[index] == "rrst":
+                status.update(fifo_overflow=False, sector_dropped=False, drop_count=0, ta_bytes=0)
         if first:
             state = "accepted" if free >= 2 else "dropped"
+            count = 0
             if state == "dropped":
                 status["sector_dropped"] = True
                 status["drop_count"] = min(status["drop_count"] + 1, 65535)
         if state == "accepted":
+            closing = last
             if free == 1 and not last:
                 word = _close_entry(word)
                 written.append((word, beat, first, True))
                 status["fifo_overflow"] = True
                 state = "cut"
+                closing = True
             else:
                 written.append(entry)
+            count += entry_ta_bytes(word)
+            if closing:
+                status["ta_bytes"] = count
         if last:
             state = "idle"
     return written, status
+
+
+def entry_ta_bytes(word):
+    """Flagged bytes among the valid bytes of a FIFO entry."""
+    return sum(ta for _, ta, _, _ in _entry_bytes(word))
 
 
 def _close_entry(word):
@@ -399,6 +421,7 @@ class Result:
     latency: int = DETECTOR_LATENCY
     output_cycles: int = OUTPUT_PIPELINE_CYCLES
     max_sector_queue: int = 0
+    ta_bytes: int = 0
 
 
 def _input_stage(cfg, cycles, status):
@@ -579,6 +602,7 @@ def simulate(cfg, cycles, *, latency=DETECTOR_LATENCY, output_cycles=OUTPUT_PIPE
 
     # selection and packing
     entries = _pack(c, outputs, normal_bits, ta_bits, out_marks, start_stamps, close_stamps)
+    _, policy = fifo_policy(entries, [FIFO_DEPTH] * len(entries))
     delivered = []
     sectors = []
     for word, _, first, _ in entries:
@@ -592,7 +616,8 @@ def simulate(cfg, cycles, *, latency=DETECTOR_LATENCY, output_cycles=OUTPUT_PIPE
                   output_marks=out_marks, raw_marks=raw, entries=entries, starts=start_stamps,
                   closes=close_stamps, input_cycles=beat_cycles, cycles=total_cycles,
                   open_at_end=open_at_end, delay=delay, latency=latency,
-                  output_cycles=output_cycles, max_sector_queue=max_queue)
+                  output_cycles=output_cycles, max_sector_queue=max_queue,
+                  ta_bytes=policy["ta_bytes"])
 
 
 def _max_in_flight(stamps, delay, beat_cycles, pop_times):

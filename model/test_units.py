@@ -103,7 +103,7 @@ class FifoPolicy(unittest.TestCase):
         self.assertTrue(written[2][3])
         self.assertEqual((written[2][0] >> (11 * 3 + 9)) & 1, 1)
         self.assertEqual(written[3], entries[6])
-        self.assertEqual(status, {"fifo_overflow": True, "sector_dropped": True, "drop_count": 1})
+        self.assertEqual(status, {"fifo_overflow": True, "sector_dropped": True, "drop_count": 1, "ta_bytes": 0})
 
 
 class Runs(unittest.TestCase):

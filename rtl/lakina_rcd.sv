@@ -90,6 +90,8 @@ module lakina_rcd (
   logic st_mark_full;
   logic st_overflow;
   logic st_dropped;
+  logic ta_done;
+  logic [12:0] ta_count;
 
   // CLOCK CONTROLLERS
   rcd_occ u_occ_rclk (
@@ -268,6 +270,8 @@ module lakina_rcd (
     .cb_ready    (cb_ready),
     .st_overflow (st_overflow),
     .st_dropped  (st_dropped),
+    .ta_done     (ta_done),
+    .ta_count    (ta_count),
     .cb_valid    (cb_valid),
     .cb_data     (cb_data),
     .cb_ta       (cb_ta),
@@ -313,7 +317,9 @@ module lakina_rcd (
     .st_sync_ignored  (st_sync_ignored),
     .st_mark_full     (st_mark_full),
     .st_overflow      (st_overflow),
-    .st_dropped       (st_dropped)
+    .st_dropped       (st_dropped),
+    .ta_done          (ta_done),
+    .ta_count         (ta_count)
   );
 
   // SCAN PORTS

@@ -15,7 +15,9 @@ module rcd_fifo_write (
   output logic [5:0]  wr_gray,
   output logic        ready,
   output logic        st_overflow,
-  output logic        st_dropped
+  output logic        st_dropped,
+  output logic        ta_done,
+  output logic [12:0] ta_count
 );
 
   logic [5:0]  wr_bin_q;
@@ -32,6 +34,10 @@ module rcd_fifo_write (
   logic        close_early;
   logic [45:0] last_mask;
   logic [5:0]  rd_bin;
+  logic [12:0] ta_count_q;
+  logic        ta_done_q;
+  logic        count_we;
+  logic [2:0]  entry_ta;
 
   // READY LEVEL
   // The side is cleared while either reset output is low, and its ready level
@@ -80,6 +86,39 @@ module rcd_fifo_write (
       dropped_q <= start & ~accept;
     end
   end
+
+  // TA BYTE COUNT
+  // Restarted by the first entry of each accepted sector, so it needs no reset. The
+  // count and its done pulse are enabled by the synchronous reset, never by the
+  // ready level, because the direct reset may fall inside the setup window of the
+  // count flops and leave a mix of old and new bits.
+  always_comb begin
+    entry_ta = '0;
+    for (int n = 0; n < 4; n++) begin
+      if (2'(n) <= ent_data[45:44]) begin
+        entry_ta = entry_ta + 3'(ent_data[11*n + 8]);
+      end
+    end
+  end
+
+  assign count_we = rst_n & (accept | more);
+
+  always_ff @(posedge clk) begin
+    if (count_we) begin
+      ta_count_q <= (accept ? 13'd0 : ta_count_q) + 13'(entry_ta);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ta_done_q <= 1'b0;
+    end else begin
+      ta_done_q <= count_we & (ent_last | close_early);
+    end
+  end
+
+  assign ta_done = ta_done_q;
+  assign ta_count = ta_count_q;
 
   assign wr_gray = wr_gray_q;
   assign st_overflow = overflow_q;

@@ -12,6 +12,8 @@ module rcd_out_fifo (
   input  logic        cb_ready,
   output logic        st_overflow,
   output logic        st_dropped,
+  output logic        ta_done,
+  output logic [12:0] ta_count,
   output logic        cb_valid,
   output logic [7:0]  cb_data,
   output logic        cb_ta,
@@ -101,7 +103,9 @@ module rcd_out_fifo (
     .wr_gray      (wr_gray),
     .ready        (wr_ready),
     .st_overflow  (st_overflow),
-    .st_dropped   (st_dropped)
+    .st_dropped   (st_dropped),
+    .ta_done      (ta_done),
+    .ta_count     (ta_count)
   );
 
   rcd_fifo_read u_read (

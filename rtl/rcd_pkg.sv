@@ -48,10 +48,11 @@ package rcd_pkg;
   localparam logic [11:0] ADDR_DELAY        = 12'h006;
   localparam logic [11:0] ADDR_STATUS       = 12'h008;
   localparam logic [11:0] ADDR_DROP_COUNT   = 12'h009;
+  localparam logic [11:0] ADDR_TA_BYTES     = 12'h00A;
   localparam logic [11:0] ADDR_ID           = 12'h00F;
   localparam logic [11:0] ADDR_NORMAL_TGT   = 12'h100;  // 0x100 to 0x11F
   localparam logic [11:0] ADDR_TA_TGT       = 12'h200;  // 0x200 to 0x21F
-  localparam logic [31:0] ID_VALUE          = 32'h5243_4401;
+  localparam logic [31:0] ID_VALUE          = 32'h5243_4402;
 
   // RESET VALUES
   localparam int RESET_SECTOR_BYTES = 512;

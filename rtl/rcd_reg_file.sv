@@ -33,7 +33,9 @@ module rcd_reg_file (
   input  logic        st_sync_ignored,
   input  logic        st_mark_full,
   input  logic        st_overflow,
-  input  logic        st_dropped
+  input  logic        st_dropped,
+  input  logic        ta_done,
+  input  logic [12:0] ta_count
 );
 
   import rcd_pkg::*;
@@ -55,6 +57,7 @@ module rcd_reg_file (
   logic [10:0] delay_q;
   logic [13:8] status_q;     // sticky bits at their STATUS positions
   logic [15:0] drop_count_q;
+  logic [12:0] ta_bytes_q;
   logic        restart_pending_q;
   logic        restart_q;
   logic        serve;
@@ -214,6 +217,16 @@ module rcd_reg_file (
     end
   end
 
+  // TA BYTE COUNT
+  // A read served in the cycle of the update returns the previous count.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ta_bytes_q <= '0;
+    end else if (ta_done) begin
+      ta_bytes_q <= ta_count;
+    end
+  end
+
   // TARGET TABLES
   assign tgt_normal_we = write & hit_normal_tgt;
   assign tgt_ta_we = write & hit_ta_tgt;
@@ -238,6 +251,7 @@ module rcd_reg_file (
         ADDR_DELAY:        read_value = {21'd0, delay_q};
         ADDR_STATUS:       read_value = {18'd0, status_q, 7'd0, busy};
         ADDR_DROP_COUNT:   read_value = {16'd0, drop_count_q};
+        ADDR_TA_BYTES:     read_value = {19'd0, ta_bytes_q};
         ADDR_ID:           read_value = ID_VALUE;
         default:           read_value = '0;
       endcase

@@ -36,7 +36,9 @@ module rcd_regs (
   input  logic        st_sync_ignored,
   input  logic        st_mark_full,
   input  logic        st_overflow,
-  input  logic        st_dropped
+  input  logic        st_dropped,
+  input  logic        ta_done,
+  input  logic [12:0] ta_count
 );
 
   logic        port_rst_n;
@@ -130,7 +132,9 @@ module rcd_regs (
     .st_sync_ignored  (st_sync_ignored),
     .st_mark_full     (st_mark_full),
     .st_overflow      (st_overflow),
-    .st_dropped       (st_dropped)
+    .st_dropped       (st_dropped),
+    .ta_done          (ta_done),
+    .ta_count         (ta_count)
   );
 
 endmodule

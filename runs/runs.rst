@@ -300,3 +300,14 @@ the tree they use ideal clocks. Each name has a record beside this file.
      - 7,102.5 (51,302 placed cells)
      - **SIGNOFF PASS**, 30 passed, record among them; release 1.1; record in
        runs/release_1_1.rst
+   * - fold-950
+     - release 1.1 folded into rtl/, tb/, model/ and tests/; constraints and bench at
+       1,052.6 ps; function checks only
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not run
+     - lock, design, bench, coverage and mutants pass at 950 MHz; record in
+       runs/fold_950.rst

@@ -8,6 +8,7 @@ module lakina_rcd_tb;
   localparam int SECT_MAX   = 256;
   localparam int MAX_ERRORS = 8;
   localparam int TA_ENTRIES = 2 * rcd_pkg::TA_STATES;
+  localparam int IN_FLIGHT  = 36;        // FIFO entries written and not yet delivered, at most
 
   localparam logic [11:0] CTRL         = 12'h000;
   localparam logic [11:0] SECTOR_BYTES = 12'h001;
@@ -18,10 +19,11 @@ module lakina_rcd_tb;
   localparam logic [11:0] DELAY        = 12'h006;
   localparam logic [11:0] STATUS       = 12'h008;
   localparam logic [11:0] DROP_COUNT   = 12'h009;
+  localparam logic [11:0] TA_BYTES     = 12'h00A;
   localparam logic [11:0] ID           = 12'h00F;
   localparam logic [11:0] NORMAL_TGT   = 12'h100;
   localparam logic [11:0] TA_TGT       = 12'h200;
-  localparam logic [31:0] ID_VALUE     = 32'h5243_4401;
+  localparam logic [31:0] ID_VALUE     = 32'h5243_4402;
 
   localparam int BIT_EARLY    = 8;
   localparam int BIT_OVERFLOW = 12;
@@ -193,6 +195,7 @@ module lakina_rcd_tb;
 
   int          sec_first [0:SECT_MAX-1];
   int          sec_len   [0:SECT_MAX-1];
+  int          sec_ta    [0:SECT_MAX-1];
   int          n_sect;
 
   function automatic string case_file(input int seg, input string name);
@@ -241,6 +244,11 @@ module lakina_rcd_tb;
         sec_len[count-1] = i - sec_first[count-1] + 1;
     end
     n_sect = count;
+    for (int j = 0; j < count && j < SECT_MAX; j++) begin
+      sec_ta[j] = 0;
+      for (int i = 0; i < sec_len[j]; i++)
+        sec_ta[j] += exp_mem[sec_first[j] + i][8];
+    end
     if (count != seg_sectors)
       fail($sformatf("%s: %0d sectors in expect.mem, info says %0d", seg_name, count, seg_sectors));
     comparator_arm();
@@ -601,6 +609,11 @@ module lakina_rcd_tb;
   int          n_cut;
   int          n_skip_events;
   int          seg_bytes_seen;
+  int          cur_ta;
+  int          ta_want;         // TA_BYTES as the last sector with cb_last left it
+  bit          ta_known;        // cleared by a crst_n that may have cut a written sector
+  int          ta_before;       // ta_want when the segment was armed
+  int          last_len;
 
   task automatic set_policy(input bit skip_any, input bit skip_reset, input int max_skip,
                             input bit cut, input bit trunc, input bit tail);
@@ -625,6 +638,7 @@ module lakina_rcd_tb;
     n_cut = 0;
     n_skip_events = 0;
     seg_bytes_seen = 0;
+    ta_before = ta_want;
     cmp_on = 1;
   endtask
 
@@ -749,11 +763,17 @@ module lakina_rcd_tb;
       fail($sformatf("%s: cb_first inside an open sector after %0d bytes", seg_name, cur_n));
       cur_n = 0;
     end
+    if (cur_n == 0)
+      cur_ta = 0;
     if (cur_n < 4096) begin
       cur[cur_n] = b;
       cur_n++;
     end
+    cur_ta += b[8];
     if (b[9]) begin
+      ta_want = cur_ta;
+      ta_known = 1;
+      last_len = cur_n;
       if (cmp_framing_only) begin
         cur_open = 0;
         cur_n = 0;
@@ -805,6 +825,124 @@ module lakina_rcd_tb;
              seg_name, n_complete, n_trunc, n_cut, n_skipped, seg_bytes_seen);
   endtask
 
+  // TA_BYTES IN TRAFFIC
+  // A read may return the count of the last sector delivered whole before the request,
+  // of any later sector whose closing entry can have been written by the acknowledge, or
+  // the value before the segment if no sector has been delivered yet. The buffer holds 32
+  // entries and the read side a few more, so no sector lies beyond IN_FLIGHT entries of
+  // the byte port. For runs without dropped or cut sectors only.
+  task automatic poll_ta_bytes();
+    logic [31:0] value;
+    int low;
+    int high;
+    int entries;
+    int polls;
+    int moves;
+    logic [31:0] previous;
+    bit ok;
+    polls = 0;
+    moves = 0;
+    previous = ta_before;
+    while (!(play_done && es >= n_sect && !cur_open)) begin
+      low = es - 1;
+      reg_read(TA_BYTES, value);
+      polls++;
+      high = es;
+      if (es < n_sect) begin
+        entries = (sec_len[es] + 3) / 4 - (cur_open ? cur_n / 4 : 0);
+        for (int k = es + 1; k < n_sect; k++) begin
+          entries += (sec_len[k] + 3) / 4;
+          if (entries > IN_FLIGHT)
+            break;
+          high = k;
+        end
+      end
+      ok = low < 0 && value == ta_before;
+      for (int k = (low < 0 ? 0 : low); k <= high && k < n_sect; k++)
+        ok |= value == sec_ta[k];
+      if (!ok)
+        fail($sformatf("%s: TA_BYTES reads %0d in traffic, sectors %0d to %0d delivered or in flight", seg_name,
+                       value, low, high));
+      if (value != previous)
+        moves++;
+      previous = value;
+      repeat (2) @(negedge regclk);
+    end
+    $display("%0.1f ns %s: %0d TA_BYTES reads in traffic, %0d changes seen", $realtime, seg_name, polls, moves);
+  endtask
+
+  // BENCH-MADE BEATS
+  // Sectors whose bytes no case predicts: random samples, with a shift of 30 per sample
+  // on the beats that the TA detector must mark. The byte port is checked for framing,
+  // and TA_BYTES against the flags of the bytes delivered.
+  int          made_lines;
+  bit          made_marker;
+
+  task automatic make_start();
+    made_lines = 0;
+    made_marker = 0;
+  endtask
+
+  task automatic make_beats(input int count, input bit sync, input int shift_from = 0, input int shift_beats = 0,
+                            input int sync_at = -1);
+    int unsigned r;
+    logic [7:0] offset;
+    for (int i = 0; i < count; i++) begin
+      r = traffic_random();
+      offset = (i >= shift_from && i < shift_from + shift_beats) ? 8'd30 : 8'd0;
+      stim_mem[made_lines] = {1'b0, made_marker, 1'b1, (sync && i == 0) || i == sync_at,
+                              r[7:0] % 8'd61 - 8'd30 + offset, r[15:8] % 8'd61 - 8'd30 + offset};
+      made_marker = 0;
+      made_lines++;
+    end
+  endtask
+
+  task automatic make_idle(input int count);
+    for (int i = 0; i < count; i++) begin
+      stim_mem[made_lines] = {1'b0, made_marker, 18'd0};
+      made_marker = 0;
+      made_lines++;
+    end
+  endtask
+
+  task automatic make_marker();
+    made_marker = 1;
+  endtask
+
+  task automatic play_made(input string name, input bit [31:0] pauses = 0);
+    make_idle(1);
+    stim_mem[made_lines] = 20'h80000;
+    seg_name = name;
+    seg_lines = made_lines;
+    n_sect = 0;
+    comparator_arm();
+    cmp_framing_only = 1;
+    start_play(pauses);
+  endtask
+
+  // At rest after bench-made beats: the input stage has drained, and the byte port holds
+  // no open sector.
+  task automatic settle_made(input int sectors, input real timeout = 60000.0);
+    realtime start;
+    wait_play_done(timeout);
+    wait_not_busy(timeout);
+    start = $realtime;
+    while (n_opened < sectors || cur_open) begin
+      #10;
+      if ($realtime - start > timeout) begin
+        fail($sformatf("%s: %0d of %0d sectors delivered", seg_name, n_opened, sectors));
+        break;
+      end
+    end
+    #100;
+    $display("%0.1f ns %s: %0d sectors, the last %0d bytes with %0d flagged", $realtime, seg_name, n_opened, last_len,
+             ta_want);
+    if (n_opened != sectors)
+      fail($sformatf("%s: %0d sectors delivered, %0d expected", seg_name, n_opened, sectors));
+    cmp_framing_only = 0;
+    cmp_on = 0;
+  endtask
+
   // RESETS
   task automatic assert_resets(input bit r, input bit c, input bit g);
     if (r)
@@ -816,6 +954,11 @@ module lakina_rcd_tb;
       reg_abort = 1;
       drop_request();
     end
+    if (r) begin
+      ta_want = 0;
+      ta_known = 1;
+    end else if (c)
+      ta_known = 0;
     if (r || c)
       note_reset();
   endtask
@@ -914,10 +1057,19 @@ module lakina_rcd_tb;
       fail($sformatf("%s: STATUS sticky bits %06b after writing ones", seg_name, value[13:8]));
   endtask
 
+  // Only at rest: every written sector has reached the byte port.
+  task automatic check_ta_bytes(input string what);
+    if (!ta_known)
+      fail($sformatf("%s: TA_BYTES checked after a crst_n that may have cut a written sector", what));
+    else
+      reg_expect(TA_BYTES, ta_want, $sformatf("%s: TA_BYTES", what));
+  endtask
+
   task automatic finish_segment(input logic [13:8] mask = 6'b111111);
     wait_play_done();
     wait_delivered();
     wait_not_busy();
+    check_ta_bytes(seg_name);
     check_status(seg_status[13:8], mask);
   endtask
 
@@ -934,6 +1086,7 @@ module lakina_rcd_tb;
     reg_expect(DELAY, 32'd50, text);
     reg_expect(STATUS, 32'h0, text);
     reg_expect(DROP_COUNT, 32'h0, text);
+    reg_expect(TA_BYTES, 32'h0, text);
     reg_expect(ID, ID_VALUE, $sformatf("%s: ID", what));
     for (int n = 0; n < 32; n++)
       reg_expect(NORMAL_TGT + n, 32'h0, $sformatf("%s: reset value of NORMAL_TARGET[%0d]", what, n));
@@ -957,11 +1110,13 @@ module lakina_rcd_tb;
     figure_on = 1;
     start = $realtime;
     start_play(0);
+    poll_ta_bytes();
     wait_play_done();
     figure_on = 0;
     wait_delivered();
     stop = $realtime;
     wait_not_busy();
+    check_ta_bytes(seg_name);
     check_status(seg_status[13:8]);
     bits = 8 * longint'(seg_bytes_seen);
     figure = sector_cycles > 0 ? (1000 * bits) / sector_cycles : 0;
@@ -981,6 +1136,7 @@ module lakina_rcd_tb;
     ready_pct = 70;
     apply_regs(1);
     start_play(0);
+    poll_ta_bytes();
     finish_segment();
 
     full_reset(30.0);
@@ -1010,6 +1166,7 @@ module lakina_rcd_tb;
     wait_play_done();
     wait_delivered();
     wait_not_busy();
+    check_ta_bytes(seg_name);
     reg_expect(STATUS, seg_status & 32'h0000_3F00, "early_sync status");
 
     // one sticky bit at a time; a zero write clears nothing
@@ -1021,11 +1178,67 @@ module lakina_rcd_tb;
       value[b] = 1'b0;
       reg_expect(STATUS, value, $sformatf("STATUS after clearing bit %0d", b));
     end
+
+    // gap close after 202 beats, with a sync at beat 150 that comes too early to count
+    ready_mode = 0;
+    make_start();
+    make_beats(202, 1, 100, 40, 150);
+    make_idle(40);
+    play_made("early_sync gap close");
+    settle_made(1);
+    if (last_len != 50 || ta_want == 0)
+      fail($sformatf("%s: %0d bytes, %0d flagged; the case needs 50 with some flagged", seg_name, last_len, ta_want));
+    check_ta_bytes(seg_name);
+    check_status(6'b000110);
+
+    // a sync 300 beats in ends the sector, and the next one ends with no complete byte
+    make_start();
+    make_beats(300, 1, 40, 40);
+    make_beats(3, 1);
+    make_idle(40);
+    play_made("early_sync sync end");
+    settle_made(1);
+    if (last_len != 75 || ta_want == 0)
+      fail($sformatf("%s: %0d bytes, %0d flagged; the case needs 75 with some flagged", seg_name, last_len, ta_want));
+    check_ta_bytes(seg_name);
+    check_status(6'b000011);
+
+    // ENABLE cleared while the samples pause inside a sector, with the gap close off
+    reg_write(GAP_LIMIT, 32'd0);
+    make_start();
+    make_beats(150, 1, 0, 30);
+    make_marker();
+    make_idle(20);
+    play_made("early_sync disable", 32'b1);
+    wait_marker(1);
+    reg_write(CTRL, 32'h0);
+    reg_write(CTRL, 32'h3);
+    release_marker();
+    settle_made(1);
+    if (last_len != 37 || ta_want == 0)
+      fail($sformatf("%s: %0d bytes, %0d flagged; the case needs 37 with some flagged", seg_name, last_len, ta_want));
+    check_ta_bytes(seg_name);
+
+    // the same with two beats, so that nothing is written
+    make_start();
+    make_beats(2, 1, 0, 2);
+    make_marker();
+    make_idle(20);
+    play_made("early_sync disable, no byte", 32'b1);
+    wait_marker(1);
+    reg_write(CTRL, 32'h0);
+    reg_write(CTRL, 32'h3);
+    release_marker();
+    settle_made(0);
+    check_ta_bytes(seg_name);
+    check_status(6'b000010);
+    reg_write(GAP_LIMIT, 32'd16);
   endtask
 
   task automatic run_overflow();
     logic [31:0] status;
     logic [31:0] drops;
+    logic [31:0] held;
     realtime start;
     load_segment(0);
     set_policy(1, 0, 0, 0, 1, 0);
@@ -1043,6 +1256,7 @@ module lakina_rcd_tb;
     wait_play_done();
     wait_delivered();
     wait_not_busy();
+    check_ta_bytes(seg_name);
 
     reg_read(STATUS, status);
     reg_read(DROP_COUNT, drops);
@@ -1070,6 +1284,38 @@ module lakina_rcd_tb;
     reg_expect(DROP_COUNT, drops, "DROP_COUNT after writes to other registers");
     reg_write(DROP_COUNT, 32'h0000_1234);
     reg_expect(DROP_COUNT, 32'h0, "DROP_COUNT after a write");
+
+    // The segment again with the byte port held throughout. The second sector is cut by
+    // overflow and every later one is dropped whole, so TA_BYTES keeps the cut count.
+    load_segment(0);
+    ready_mode = 2;
+    start_play(0);
+    wait_play_done();
+    wait_not_busy();
+    #500.0;
+    reg_read(TA_BYTES, held);
+    ready_mode = 0;
+    start = $realtime;
+    while (n_opened < 2 || cur_open) begin
+      #10;
+      if ($realtime - start > 10000.0) begin
+        fail("overflow, port held: the buffered sectors never came out");
+        break;
+      end
+    end
+    #200.0;
+    reg_read(DROP_COUNT, drops);
+    $display("overflow, port held: %0d bytes cut by overflow with %0d flagged, %0d dropped whole", last_len, ta_want,
+             drops);
+    if (n_complete != 1 || n_trunc != 1 || ta_want == 0)
+      fail($sformatf("overflow, port held: %0d complete and %0d truncated sectors, %0d flagged bytes; the case needs 1, 1 and some",
+                     n_complete, n_trunc, ta_want));
+    if (drops !== n_sect - 2)
+      fail($sformatf("overflow, port held: DROP_COUNT %0d, %0d sectors missing at the byte port", drops, n_sect - 2));
+    if (held !== ta_want)
+      fail($sformatf("overflow, port held: TA_BYTES %0d before the cut sector came out, it has %0d flagged bytes",
+                     held, ta_want));
+    check_ta_bytes("overflow, port held");
   endtask
 
   task automatic run_marks();
@@ -1081,14 +1327,35 @@ module lakina_rcd_tb;
     wait_play_done();
     wait_delivered();
     wait_not_busy();
+    check_ta_bytes(seg_name);
     reg_expect(STATUS, seg_status & 32'h0000_3F00, "marks status");
     if (!seg_status[11])
       fail("marks: the case does not fill the mark queue");
     reg_write(STATUS, 32'h1 << 11);
     reg_expect(STATUS, 32'h0, "STATUS after clearing MARK_QUEUE_FULL");
+
+    reg_write(TA_BYTES, 32'h0);
+    reg_expect(TA_BYTES, ta_want, "TA_BYTES after writing 0");
+    reg_write(TA_BYTES, 32'hFFFF_FFFF);
+    reg_expect(TA_BYTES, ta_want, "TA_BYTES after writing ones");
+
+    // one sector of 4,096 bytes, every beat marked
+    reg_write(CTRL, 32'h0);
+    wait_not_busy();
+    reg_write(SECTOR_BYTES, 32'd4096);
+    reg_write(TA_THRESH, 32'h0);
+    reg_write(CTRL, 32'h3);
+    make_start();
+    make_beats(16384, 1);
+    play_made("marks 4096 bytes");
+    settle_made(1);
+    if (last_len != 4096 || ta_want != 4096)
+      fail($sformatf("%s: %0d bytes, %0d flagged", seg_name, last_len, ta_want));
+    check_ta_bytes(seg_name);
   endtask
 
   task automatic run_delays();
+    int syncs;
     logic [31:0] value;
     logic [31:0] window;
     logic [31:0] extend;
@@ -1123,6 +1390,7 @@ module lakina_rcd_tb;
         fail($sformatf("%s: BUSY fell before the ignored writes were checked", seg_name));
       wait_delivered();
       wait_not_busy();
+      check_ta_bytes(seg_name);
       check_status(seg_status[13:8]);
 
       // restart with the new delay, no reset
@@ -1133,7 +1401,38 @@ module lakina_rcd_tb;
     end
     wait_delivered();
     wait_not_busy();
+    check_ta_bytes(seg_name);
     check_status(seg_status[13:8]);
+
+    // Segment 2 again up to its third sync, with the byte port held, so that both sectors
+    // wait in the buffer with their closing entries written. A crst_n then clears the
+    // buffer, and TA_BYTES keeps the count of the second sector.
+    reg_write(CTRL, 32'h0);
+    wait_not_busy();
+    load_segment(2);
+    apply_regs(1);
+    syncs = 0;
+    for (int i = 0; i < seg_lines && syncs < 3; i++)
+      if (stim_mem[i][17:16] == 2'b11) begin
+        syncs++;
+        if (syncs == 3)
+          stim_mem[i] = 20'h80000;
+      end
+    ready_mode = 2;
+    start_play(0);
+    wait_play_done();
+    wait_not_busy();
+    #500.0;
+    reg_expect(TA_BYTES, sec_ta[1], "delays, port held: TA_BYTES");
+    cmp_on = 0;
+    assert_resets(0, 1, 0);
+    #8.0;
+    crst_n = 1'b1;
+    ready_mode = 0;
+    #500.0;
+    reg_expect(TA_BYTES, sec_ta[1], "delays, crst_n after the closing entries: TA_BYTES");
+    ta_want = sec_ta[1];
+    ta_known = 1;
   endtask
 
   // TEST MODES
@@ -1310,16 +1609,16 @@ module lakina_rcd_tb;
 
   task automatic run_regs();
     logic [31:0] value;
-    logic [11:0] unmapped [0:21];
+    logic [11:0] unmapped [0:20];
     logic [8:0]  ideal;
 
     expect_reset_values("regs");
 
     // unmapped addresses read 0, also after writes
-    unmapped = '{12'h007, 12'h00A, 12'h00B, 12'h00C, 12'h00D, 12'h00E, 12'h010, 12'h011,
+    unmapped = '{12'h007, 12'h00B, 12'h00C, 12'h00D, 12'h00E, 12'h010, 12'h011,
                  12'h080, 12'h0FF, 12'h120, 12'h1FF, 12'h220, 12'h2FF, 12'h300, 12'h400,
                  12'h800, 12'h900, 12'hA00, 12'hB0F, 12'h301, 12'hFFF};
-    for (int i = 0; i < 22; i++) begin
+    for (int i = 0; i < 21; i++) begin
       reg_write(unmapped[i], 32'hFFFF_FFFF);
       reg_expect(unmapped[i], 32'h0, "unmapped address");
     end
@@ -1343,6 +1642,8 @@ module lakina_rcd_tb;
     reg_expect(STATUS, 32'h0, "STATUS after writing ones");
     reg_write(DROP_COUNT, 32'hFFFF_FFFF);
     reg_expect(DROP_COUNT, 32'h0, "DROP_COUNT after a write");
+    reg_write(TA_BYTES, 32'hFFFF_FFFF);
+    reg_expect(TA_BYTES, 32'h0, "TA_BYTES after a write");
 
     // clamps and unused bits, each written and read back to back
     begin
@@ -1522,6 +1823,7 @@ module lakina_rcd_tb;
     reg_expect(CTRL, 32'h0, "CTRL after rrst_n");
     reg_expect(SECTOR_BYTES, 32'd512, "SECTOR_BYTES after rrst_n");
     reg_expect(DELAY, 32'd50, "DELAY after rrst_n");
+    reg_expect(TA_BYTES, 32'd0, "TA_BYTES after rrst_n");
 
     // rclk stopped and rrst_n asserted at points across one register handshake
     for (int k = 0; k < 24; k++) begin
@@ -1588,6 +1890,33 @@ module lakina_rcd_tb;
     apply_regs(1);
     start_play(0);
     finish_segment();
+
+    // rrst_n while the third sector of segment 3 is at the byte port, with the count of
+    // a marked sector in TA_BYTES; the count of sector 1, 2 or 3 may be in place
+    load_segment(3);
+    set_policy(0, 0, 0, 1, 0, 1);
+    start_play(0);
+    wait (n_opened >= 3);
+    #20.0;
+    reg_read(TA_BYTES, value);
+    if (value != sec_ta[1] && value != sec_ta[2] && value != sec_ta[3])
+      fail($sformatf("reset_rclk: TA_BYTES reads %0d in the third sector of segment 3", value));
+    if (value == 0)
+      fail("reset_rclk: TA_BYTES reads 0 before the reset, the case does not test its clearing");
+    assert_resets(1, 0, 0);
+    close_cut_segment(2);
+    #8.0;
+    rrst_n = 1'b1;
+    wait_play_done();
+    wait_not_busy();
+    check_ta_bytes("reset_rclk after rrst_n in a sector");
+
+    // 0 until the first sector of segment 2 is complete
+    load_segment(2);
+    apply_regs(1);
+    start_play(0);
+    poll_ta_bytes();
+    finish_segment();
   endtask
 
   task automatic run_reset_cclk();
@@ -1629,9 +1958,46 @@ module lakina_rcd_tb;
     wait_play_done();
     wait_delivered();
     wait_not_busy();
+    check_ta_bytes(seg_name);
     check_status(seg_status[13:8], 6'b001111);
     if (n_cut < 12)
       fail($sformatf("reset_cclk: only %0d sectors cut by crst_n, the sweep missed its sectors", n_cut));
+
+    // crst_n early in a marked sector, then a whole sector after a pause
+    make_start();
+    make_beats(256, 1, 0, 100);
+    make_idle(10);
+    make_marker();
+    make_beats(256, 1, 150, 60);
+    play_made("reset_cclk crst_n in a sector", 32'b1);
+    wait (n_opened >= 1 && cur_n >= 8);
+    do
+      @(negedge cclk);
+    while (cb_valid !== 1'b0);
+
+    // With cb_ready high, cb_valid low means that the write side is at most two entries
+    // beyond the bytes delivered. The closing entry is then at least ten entries away,
+    // 190 ns at full rate, so the reset cuts the sector before it is written.
+    if (cur_n > 16)
+      fail($sformatf("%s: first gap after %0d bytes, too close to the closing entry", seg_name, cur_n));
+    $display("%0.1f ns %s: crst_n after %0d bytes", $realtime, seg_name, cur_n);
+    assert_resets(0, 1, 0);
+    ta_known = 1;
+    #8.0;
+    crst_n = 1'b1;
+    wait_marker(1);
+    wait_not_busy();
+    #200.0;
+    if (n_opened != 1)
+      fail($sformatf("%s: %0d sectors delivered", seg_name, n_opened));
+    check_ta_bytes(seg_name);
+
+    seg_name = "reset_cclk sector after the cut";
+    release_marker();
+    settle_made(2);
+    if (last_len != 64 || ta_want == 0)
+      fail($sformatf("%s: %0d bytes, %0d flagged; the case needs 64 with some flagged", seg_name, last_len, ta_want));
+    check_ta_bytes(seg_name);
   endtask
 
   task automatic run_reset_reg();
@@ -1894,6 +2260,9 @@ module lakina_rcd_tb;
     edge_reset = 0;
     valid_seen = 0;
     bytes_total = 0;
+    ta_want = 0;
+    ta_known = 1;
+    cur_ta = 0;
     set_policy(0, 0, 0, 0, 0, 0);
     comparator_arm();
     cmp_on = 0;

@@ -152,7 +152,7 @@ module fourstate_tb;
 
     // CONFIGURATION
     reg_access(1'b0, 12'h00F, '0, data);
-    if (data !== 32'h5243_4401) begin
+    if (data !== 32'h5243_4402) begin
       $display("FOURSTATE ID reads 0x%08h", data);
       errors++;
     end

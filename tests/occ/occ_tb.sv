@@ -2,7 +2,7 @@
 
 module occ_tb;
 
-  localparam real RCLK_PERIOD   = 1.176;
+  localparam real RCLK_PERIOD   = 1.0526;
   localparam real CCLK_PERIOD   = 1.25;
   localparam real SCLK_PERIOD   = 10.0;
   localparam int  SHIFT_CYCLES  = 4;

@@ -4,7 +4,7 @@ module fifo_tb;
   localparam int MAX_SECTORS = 4096;
 
   // CLOCKS AND RESETS
-  real  wr_period = 1.176;
+  real  wr_period = 1.0526;
   real  rd_period = 1.25;
   logic wr_clk = 1'b0;
   logic rd_clk = 1'b0;
@@ -33,6 +33,8 @@ module fifo_tb;
   logic        cb_ready = 1'b0;
   logic        st_overflow;
   logic        st_dropped;
+  logic        ta_done;
+  logic [12:0] ta_count;
   logic        cb_valid;
   logic [7:0]  cb_data;
   logic        cb_ta;
@@ -52,6 +54,8 @@ module fifo_tb;
     .cb_ready    (cb_ready),
     .st_overflow (st_overflow),
     .st_dropped  (st_dropped),
+    .ta_done     (ta_done),
+    .ta_count    (ta_count),
     .cb_valid    (cb_valid),
     .cb_data     (cb_data),
     .cb_ta       (cb_ta),
@@ -108,8 +112,9 @@ module fifo_tb;
       count = (total - 4 * e > 4) ? 4 : total - 4 * e;
       word = '0;
       word[45:44] = 2'(count - 1);
-      for (int n = 0; n < count; n++)
-        word[11 * n +: 11] = byte_of(sector, 4 * e + n, total);
+      // unused bytes carry junk with the TA flag set, which no count may take
+      for (int n = 0; n < 4; n++)
+        word[11 * n +: 11] = (n < count) ? byte_of(sector, 4 * e + n, total) : 11'h1A5;
       @(posedge wr_clk);
       #0.1;
       if (writer_abort)
@@ -135,6 +140,22 @@ module fifo_tb;
   bit  last_first = 1'b0;
   int  overflow_count = 0;
   int  dropped_count = 0;
+  bit  last_last = 1'b0;
+  int  ta_dones = 0;
+
+  // Flagged bytes among those written of a sector, up to its closing entry.
+  function automatic int ta_written(int sector);
+    int written;
+    int flagged;
+    written = sector_close[sector] >= 0 ? 4 * sector_close[sector] + 4 : sector_bytes[sector];
+    flagged = 0;
+    for (int n = 0; n < written; n++) begin
+      logic [10:0] value;
+      value = byte_of(sector, n, sector_bytes[sector]);
+      flagged += value[8];
+    end
+    return flagged;
+  endfunction
 
   always @(posedge wr_clk) begin
     if (st_dropped) begin
@@ -151,9 +172,20 @@ module fifo_tb;
       else
         sector_close[last_sector] = last_index;
     end
+    if (ta_done) begin
+      ta_dones++;
+      if (last_sector < 0 || !(last_last || st_overflow))
+        fail("ta_done without a closing entry in the cycle before");
+      else if (ta_count !== ta_written(last_sector))
+        fail($sformatf("sector %0d: ta_count %0d, %0d flagged bytes written", last_sector, ta_count,
+                       ta_written(last_sector)));
+    end else if (last_sector >= 0 && last_last && !sector_dropped[last_sector] && sector_close[last_sector] < 0 &&
+                 !reset_zone)
+      fail($sformatf("sector %0d: no ta_done after its last entry", last_sector));
     last_sector = ent_valid ? entry_sector : -1;
     last_index = entry_index;
     last_first = ent_first;
+    last_last = ent_last;
   end
 
   // BYTE PORT CHECKER
@@ -295,6 +327,8 @@ module fifo_tb;
     end
     $display("sectors %0d: complete %0d, truncated %0d, dropped %0d, lost to reset %0d; bytes %0d",
              sector_count, complete, truncated, dropped, lost, bytes_seen);
+    if (ta_dones < complete + truncated)
+      fail($sformatf("%0d ta_done pulses for %0d sectors delivered", ta_dones, complete + truncated));
   endtask
 
   // TESTS

@@ -6,7 +6,7 @@ module occ_tb;
   localparam int HANDOFFS = 20;
   localparam real SCLK_PERIOD = 10.0;
 
-  real  fast_period = 1.176;
+  real  fast_period = 1.0526;
   logic fast_clk = 1'b0;
   logic sclk = 1'b0;
   logic test_mode = 1'b0;

@@ -4,7 +4,7 @@ module regs_tb;
   import rcd_pkg::*;
 
   // CLOCKS AND RESETS
-  real  rclk_period = 1.176;
+  real  rclk_period = 1.0526;
   real  regclk_period = 5.0;
   logic rclk = 1'b0;
   logic regclk = 1'b0;
@@ -77,6 +77,20 @@ module regs_tb;
   assign events_at_write = fire_at_write & {6{serving & current_we & (current_addr == ADDR_STATUS)}};
   assign drop_pulse = events[5] | events_at_write[5] | (drop_at_clear & serving & current_we & (current_addr == ADDR_DROP_COUNT));
 
+  // TA byte count from the FIFO write side: a pulse at any cycle, or one placed exactly
+  // in the serve cycle of a read of TA_BYTES.
+  logic        ta_done;
+  logic [12:0] ta_count;
+  logic        ta_pulse = 1'b0;
+  logic [12:0] ta_value = '0;
+  bit          ta_at_serve = 1'b0;
+  bit   [12:0] ta_serve_value;
+  logic        ta_serve_fire;
+
+  assign ta_serve_fire = ta_at_serve & serving & ~current_we & (current_addr == ADDR_TA_BYTES);
+  assign ta_done = ta_pulse | ta_serve_fire;
+  assign ta_count = ta_serve_fire ? ta_serve_value : ta_value;
+
   rcd_regs dut (
     .reg_clk          (regclk),
     .regrst_n         (regrst_n),
@@ -114,7 +128,9 @@ module regs_tb;
     .st_sync_ignored  (events[2] | events_at_write[2]),
     .st_mark_full     (events[3] | events_at_write[3]),
     .st_overflow      (events[4] | events_at_write[4]),
-    .st_dropped       (drop_pulse)
+    .st_dropped       (drop_pulse),
+    .ta_done          (ta_done),
+    .ta_count         (ta_count)
   );
 
   // TARGET TABLES OF THE DETECTORS
@@ -147,6 +163,12 @@ module regs_tb;
   int        model_drops;
   int        restarts = 0;
   int        restarts_expected = 0;
+  bit [12:0] model_ta_bytes;
+  bit [12:0] served_ta;
+  bit        ta_updated_last;
+  int        served_in_update = 0;
+  int        served_after_update = 0;
+  bit        ta_new_in_update = 1'b0;   // bad input: expects the new count in the update cycle
 
   task automatic fail(string what);
     errors++;
@@ -162,6 +184,8 @@ module regs_tb;
     model[ADDR_GAP_LIMIT] = RESET_GAP_LIMIT;
     model_status = '0;
     model_drops = 0;
+    model_ta_bytes = '0;
+    ta_updated_last = 1'b0;
     for (int n = 0; n < 32; n++) begin
       model_normal[n] = '0;
       model_ta[n] = '0;
@@ -187,6 +211,7 @@ module regs_tb;
       ADDR_DELAY:      return model[ADDR_TA_WINDOW] + (model[ADDR_TA_EXTEND] & 32'h3FF) + DELAY_EXTRA;
       ADDR_STATUS:     return {18'd0, model_status, 7'd0, busy};
       ADDR_DROP_COUNT: return model_drops;
+      ADDR_TA_BYTES:   return model_ta_bytes;
       ADDR_ID:         return ID_VALUE;
       default:         return 0;
     endcase
@@ -249,6 +274,18 @@ module regs_tb;
         model_drops = drop_pulse;
       else if (drop_pulse && model_drops < 65535)
         model_drops++;
+
+      // A read served in the cycle of an update sees the count from before it.
+      if (serving && !current_we && current_addr == ADDR_TA_BYTES) begin
+        served_ta = (ta_done && ta_new_in_update) ? ta_count : model_ta_bytes;
+        if (ta_done)
+          served_in_update++;
+        else if (ta_updated_last)
+          served_after_update++;
+      end
+      ta_updated_last = ta_done;
+      if (ta_done)
+        model_ta_bytes = ta_count;
     end
   end
 
@@ -550,6 +587,92 @@ module regs_tb;
     read_all("after the first-cycle accesses");
   endtask
 
+  task automatic ta_read_check(string where);
+    bit [31:0] value;
+    access(1'b0, ADDR_TA_BYTES, $urandom, value);
+    if (value !== {19'd0, served_ta})
+      fail($sformatf("%s: TA_BYTES reads %0d, the count in its serve cycle was %0d", where, value, served_ta));
+  endtask
+
+  task automatic ta_pulse_at(bit [12:0] value);
+    @(posedge rclk);
+    #0.1;
+    ta_pulse = 1'b1;
+    ta_value = value;
+    @(posedge rclk);
+    #0.1;
+    ta_pulse = 1'b0;
+    ta_value = 'x;
+  endtask
+
+  task automatic test_ta_bytes();
+    bit [12:0] counts [] = '{13'h1000, 13'h0FFF, 13'h1555, 13'h0AAA, 13'd0, 13'd1};
+    bit        stop;
+    read_check(ADDR_TA_BYTES);
+
+    // every bit, and writes that change nothing
+    foreach (counts[i]) begin
+      ta_pulse_at(counts[i]);
+      idle_cycles(1);
+      read_check(ADDR_TA_BYTES);
+      write(ADDR_TA_BYTES, ~32'(counts[i]));
+      read_check(ADDR_TA_BYTES);
+    end
+
+    // a new count in the serve cycle itself, then the read after it
+    for (int i = 0; i < 20; i++) begin
+      ta_serve_value = 13'($urandom);
+      ta_at_serve = 1'b1;
+      ta_read_check($sformatf("update in the serve cycle %0d", i));
+      ta_at_serve = 1'b0;
+      ta_read_check($sformatf("read after the update %0d", i));
+      if (model_ta_bytes !== ta_serve_value)
+        fail("model: the count placed in the serve cycle was not taken");
+    end
+
+    // random pulses while reads run back to back, so that updates fall at every
+    // distance from the serve cycle
+    stop = 1'b0;
+    fork
+      begin
+        while (!stop) begin
+          @(posedge rclk);
+          #0.1;
+          ta_pulse = $urandom_range(2, 0) == 0;
+          ta_value = 13'($urandom);
+        end
+        ta_pulse = 1'b0;
+      end
+      begin
+        for (int i = 0; i < 200; i++)
+          ta_read_check($sformatf("random pulses, read %0d", i));
+        stop = 1'b1;
+      end
+    join
+    if (served_in_update < 20 || served_after_update < 10)
+      fail($sformatf("only %0d reads served in an update cycle and %0d in the cycle after one", served_in_update,
+                     served_after_update));
+
+    // rrst_n clears the count and a pulse inside the reset is lost; regrst_n keeps it
+    ta_pulse_at(13'h0123);
+    regrst_n = 1'b0;
+    #24;
+    regrst_n = 1'b1;
+    idle_cycles(2);
+    read_check(ADDR_TA_BYTES);
+    if (model_ta_bytes != 13'h0123)
+      fail("model: the count did not survive regrst_n");
+    rrst_n = 1'b0;
+    repeat (4) @(posedge rclk);
+    ta_pulse_at(13'h0456);
+    rrst_n = 1'b1;
+    read_check(ADDR_TA_BYTES);
+    if (model_ta_bytes != 13'd0)
+      fail("model: rrst_n did not clear the count");
+    $display("TA_BYTES: %0d reads served in an update cycle, %0d in the cycle after one", served_in_update,
+             served_after_update);
+  endtask
+
   string test = "map";
 
   initial begin
@@ -561,6 +684,7 @@ module regs_tb;
     end
     if ($value$plusargs("rclk_ps=%d", rclk_ps))
       rclk_period = rclk_ps / 1000.0;
+    ta_new_in_update = $test$plusargs("ta_new_in_update");
     void'($urandom(seed));
     model_reset();
     #30;
@@ -572,6 +696,7 @@ module regs_tb;
       "status":  test_status();
       "stopped": test_stopped();
       "resets":  test_resets();
+      "ta_bytes": test_ta_bytes();
       default:   fail({"unknown test ", test});
     endcase
     $display("%0d acknowledges, %0d restarts", acks, restarts);

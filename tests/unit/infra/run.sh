@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Unit benches of the clock controller, output FIFO and register block.
 #   tests/unit/infra/run.sh          every run, fails unless each ends in BENCH PASS
-#   tests/unit/infra/run.sh bad      each planted RTL fault must make its run fail
+#   tests/unit/infra/run.sh bad      each planted RTL fault and each bad bench input must make its run fail
 set -u
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 HERE=$ROOT/tests/unit/infra
@@ -46,7 +46,8 @@ FIFO_RUNS=(
   "+test=stopped"
 )
 OCC_RUNS=(
-  "+fast_ps=1176"
+  "+fast_ps=1053"
+  "+fast_ps=1176 +seed=4"
   "+fast_ps=1250 +seed=2"
   "+fast_ps=1667 +seed=3"
 )
@@ -56,6 +57,8 @@ REGS_RUNS=(
   "+test=stopped"
   "+test=resets"
   "+test=resets +seed=2 +rclk_ps=1667"
+  "+test=ta_bytes"
+  "+test=ta_bytes +seed=2 +rclk_ps=1667"
 )
 
 # PLANTED FAULTS
@@ -64,8 +67,8 @@ BAD=(
   "rcd_fifo_read.sv@assign cb_valid = present_q & rst_n_direct;@assign cb_valid = present_q;@fifo@+test=resets"
   "rcd_fifo_read.sv@assign ram_re = ready & peer_ready &@assign ram_re = ready &@fifo@+test=stopped"
   "rcd_fifo_write.sv@assign room_two = used < 6'd31;@assign room_two = used < 6'd32;@fifo@+test=overflow"
-  "rcd_occ.sv@if (count_q[0] == two_pulses)@if (count_q[0] != two_pulses)@occ@+fast_ps=1176"
-  "rcd_occ.sv@4'(OCC_WAIT_CYCLES - 1)@4'(OCC_WAIT_CYCLES - 9)@occ@+fast_ps=1176"
+  "rcd_occ.sv@if (count_q[0] == two_pulses)@if (count_q[0] != two_pulses)@occ@+fast_ps=1053"
+  "rcd_occ.sv@4'(OCC_WAIT_CYCLES - 1)@4'(OCC_WAIT_CYCLES - 9)@occ@+fast_ps=1053"
   "rcd_reg_file.sv@assign ack = ack_q & rst_n_direct;@assign ack = ack_q;@regs@+test=stopped"
   "rcd_reg_port.sv@~ack_sync & ~reg_ack_q & reg_req@~ack_sync & reg_req@regs@+test=resets"
   "rcd_reg_file.sv@(status_q & ~req_wdata[13:8]) | status_set@status_q & ~req_wdata[13:8]@regs@+test=status"
@@ -73,6 +76,16 @@ BAD=(
   "rcd_reg_file.sv@drop_count_q <= drop_count_q + 16'd1;@drop_count_q <= (drop_count_q + 16'd1) & 16'h7FFF;@regs@+test=status"
   "rcd_sram_32x46.sv@.ren_in    (rd_en),@.ren_in    (~rd_en),@fifo@+test=random"
   "rcd_fifo_write.sv@(ent_data | last_mask)@(ent_data | last_mask | 46'd4)@fifo@+test=overflow"
+  "rcd_reg_file.sv@read_value = {19'd0, ta_bytes_q};@read_value = {19'd0, ta_done ? ta_count : ta_bytes_q};@regs@+test=ta_bytes"
+  "rcd_reg_file.sv@ta_bytes_q <= '0;@ta_bytes_q <= ta_bytes_q;@regs@+test=ta_bytes"
+  "rcd_fifo_write.sv@if (2'(n) <= ent_data[45:44]) begin@if (1'b1) begin@fifo@+test=random"
+  "rcd_fifo_write.sv@ta_done_q <= count_we & (ent_last | close_early);@ta_done_q <= count_we & ent_last;@fifo@+test=overflow"
+)
+
+# BAD BENCH INPUTS
+# bench @ run, each failing on the unchanged RTL
+BAD_ARGS=(
+  "regs@+test=ta_bytes +ta_new_in_update"
 )
 
 failed=0
@@ -102,6 +115,17 @@ EOF
       echo "ok    $file: $text -> caught by $bench $args: $result"
     else
       echo "FAIL  $file: $text -> not caught by $bench $args"
+      failed=1
+    fi
+  done
+  for entry in "${BAD_ARGS[@]}"; do
+    IFS='@' read -r bench args <<< "$entry"
+    build $bench "$ROOT/rtl" "$BUILD/$bench" || { echo "FAIL  build of $bench"; failed=1; continue; }
+    result=$(run "$BUILD/$bench/${bench}_tb" $args | grep -m1 'BENCH FAIL')
+    if [ -n "$result" ]; then
+      echo "ok    $bench $args -> $result"
+    else
+      echo "FAIL  $bench $args -> passed"
       failed=1
     fi
   done

@@ -1,4 +1,4 @@
-include = ["signoff/lakina_rcd.limits.toml", "signoff/lakina_rcd_common.toml"]
+include = ["signoff/lakina_rcd_950.limits.toml", "signoff/lakina_rcd_common.toml"]
 design = "design.json"
 
 [vars]

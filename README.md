@@ -9,7 +9,9 @@ decoder on the controller clock. It is one flat ASAP7 block, `lakina_rcd`, for 8
 rclk at SS (0.63 V, 100 C), with 15 SRAMs and three clock modes (functional, scan shift,
 at-speed capture) on one layout and one clock tree. Release 1.1 adds the register
 `TA_BYTES`, the count of TA-flagged bytes in the last sector, for the drive firmware's
-defect log, as a functional ECO on the release 1.0 layout.
+defect log, as a functional ECO on the release 1.0 layout. Release 2.0, in work on this
+branch, is the 950 MHz rclk speed grade: the 1.1 function on the same die, placed and
+routed again.
 
 ![release 1.1 layout by unit](runs/eco11b_units.png)
 
@@ -19,13 +21,24 @@ along the north edge and the TA detector's along the south, the realignment bank
 the west edge where the samples enter, the reversal buffers and the output FIFO east of
 the middle, and the PLL keep-out in the north-east corner. The ECO's gates lie between the
 two detector arrays, beside the target tables whose entries the read data selects, and
-at the south-east beside the register file and the FIFO. `make picture
+at the south-east beside the register file and the FIFO. At commit c7be181, `make picture
 FINAL=build/r1.1/flow/9_function_eco PICTURE_ADDED="build/r1.1/flow/eco_changes.txt
 build/r1.1/flow/9_function_eco_changes.txt"` draws it.
 
 ## Status
 
-**Release 1.1 is signed off.** In a clean clone with the locked limits beside it, make
+**Release 2.0 (950 MHz rclk) is in work and not signed off.** The release 1.1 patches
+are folded into rtl/, tb/, model/ and tests/, which now equal release 1.1's function
+and bench. The constraints, the design description and the sign-off configuration
+(`signoff/lakina_rcd_950.toml`, level `lakina_rcd_950`) are at 950 MHz. The layout is
+not built yet. The 1.1 bench, its coverage and the mutants pass on the folded RTL at
+1.0526 ns (`fold-950`, runs/runs.rst).
+
+**Release 1.1 is signed off** at commit c7be181, and release 1.0 at commit 71ff1b5.
+`make signoff-r1.1` and `make signoff-r1.0` unpack each commit into
+`build/release/r1.1` or `build/release/r1.0` and run that commit's own `make signoff`
+there, with its own limits, bench and runs/signoff.csv (none of them run yet from this
+commit). The rest of this section and the tables below describe release 1.1 as signed off. In a clean clone with the locked limits beside it, make
 rebuilt the release 1.0 layout byte for byte from committed files (`rebuild-1.0`).
 `make signoff SIGNOFF_ARGS=--record` then built release 1.1 by its ECO (run `eco11b`:
 logic diff, ECO with branch buffers, route, sign-off extraction and a repair round that
@@ -87,6 +100,10 @@ the likely one, since they change its extracted load.
 | cclk | capture | 70.8 / 50.3 / 39.5 | 225.0 / 171.8 / 144.5 |
 
 ## Release 1.1
+
+Paths, scripts and targets named in this section and the next are those of the release
+commits (c7be181 and 71ff1b5). From this commit, `make signoff-r1.1` and `make
+signoff-r1.0` build them under `build/release/r1.1/` and `build/release/r1.0/`.
 
 Release 1.1 adds the read-only register `TA_BYTES` (0x00A): the number of bytes with
 the TA flag in the last sector completed at the FIFO write side, for the drive
@@ -177,8 +194,7 @@ figures (`signoff-eco11b`); 1.0's are in its history at commit 71ff1b5.
 | tests/ | case generator and cases, unit benches, scan, clock controller and four-state runs |
 | constraints/ | SDC for func, shift, capture and the implementation flow |
 | flow/ | Yosys and OpenROAD scripts, one per stage, the ECO stages, views and settings |
-| eco/ | release 1.1 as patches on the frozen RTL and tests, and its design description |
-| scripts/ | own checks (targets, clock tree and its table, scan chains, SLVT share, model comparison), the ECO's logic diff and frozen table |
+| scripts/ | own checks (targets, clock tree and its table, scan chains, SLVT share, model comparison) |
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | table of runs and records of the runs that decided something |
@@ -187,7 +203,7 @@ figures (`signoff-eco11b`); 1.0's are in its history at commit 71ff1b5.
 
 The project needs the machine's `signoff` command (the sign-off of record: only
 SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD, Verilator 5, Icarus
-Verilog 13, Python 3 with numpy, KLayout with its Python module, GNU patch, and the
+Verilog 13, Python 3 with numpy, KLayout with its Python module, git and GNU patch (for the earlier releases), and the
 ASAP7 platform in `$FLOW_HOME`.
 
 ## Commands
@@ -196,19 +212,16 @@ The test command (what CI runs):
 
     bash .ci/run
 
-It applies the release 1.1 patches (`make r1.1-sources`), runs
-`signoff run signoff/lakina_rcd_r1_1.toml --only lock,design,bench,coverage,mutants` on
-the 1.1 RTL and testbench, the tests of both reference models and the 1.1 unit benches
-of the FIFO, register block and clock controllers, the flow through global and detailed
-placement (failing on an unconstrained endpoint, an unmatched constraint, an illegal
-macro or an unconnected supply), `signoff run --early` on the placed database, and the
-floorplan and scan target check with its self-test. It passed all 11 steps in 1,007 s
-on a clean clone of commit d1cd287 with the locked limits beside it and an empty HOME
-(the later commits change documents only).
+It runs `signoff run signoff/lakina_rcd_950.toml --only lock,design,bench,coverage,mutants`
+on the RTL and testbench, the reference model's tests, the unit benches of the FIFO,
+register block and clock controllers, the flow through global and detailed placement
+(failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an
+unconnected supply), `signoff run --early` on the placed database, and the floorplan
+and scan target check with its self-test.
 
-The 1.0 flow runs stage by stage, each stage rerun only when the content of its inputs
-or settings changes: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `repair` (after
-the tree, SS and FF), `route` (global and detailed), `final` (fill, GDS) and `eco`. The
+The flow runs stage by stage, each stage rerun only when the content of its inputs or
+settings changes: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `repair` (after the
+tree, SS and FF), `route` (global and detailed), `final` (fill, GDS) and `eco`. The
 routed database is a build output and is never committed: `make final` writes it as
 `build/flow/6_final.odb` (with DEF, netlist, SDC and GDS beside it), and `make eco`
 writes the repaired layout as `build/flow/7_eco.*`. The ECO stage reads the sign-off
@@ -216,24 +229,18 @@ command's own extraction of `6_final`, repairs slew, setup and hold, legalizes o
 and resized cells, routes the touched nets again in sessions of their own (failing with
 the pins named if the router stops on a pin without access three times), and refills.
 
-Release 1.1 adds `make r1.1-sources` (the patched copy in `build/r1.1/src`),
-`make r1.1-synth` (1.1 synthesis with the 1.0 settings), and `make r1.1-eco`, which runs
-the logic diff (`scripts/eco_diff.py`), the functional ECO on `build/flow/7_eco.odb`
-(`flow/eco_function.tcl`) and its route (`flow/eco_function_route.tcl`) into
-`build/r1.1/flow/8_function.*`, the sign-off command's extraction of that layout, and
-the repair round on it (`flow/eco_function_repair.tcl`), and writes the final
-`build/r1.1/flow/9_function_eco.*` with its GDS (doc/eco.rst).
-
-`make signoff` rebuilds everything from a clean checkout: the 1.0 layout, then release
-1.1 by its ECO. It checks the committed frozen table against the ECO's record, runs the
-sign-off command in full with `signoff/lakina_rcd_r1_1.toml`, then `make views`
-(abstract LEF, logical and power-aware netlists, SPEF, a late and an early Liberty model
-per corner, the mode SDCs, GDS, in `build/r1.1/flow/views/`), `make views-check` (each
-view loaded once in the tool an integrator would use) with its bad inputs,
-`make views-compare` (every model arc against flat timing) with its bad inputs, and
-`make own-checks` on the 1.1 layout, and fails if any of them fails.
-`SIGNOFF_ARGS=--record` writes the run's figures to runs/signoff.csv. `make
-signoff-r1.0` signs off the 1.0 layout as release 1.0 was. Other targets: `make picture`
+`make signoff` rebuilds the layout from a clean checkout, runs the sign-off command in
+full with `signoff/lakina_rcd_950.toml`, then `make views` (abstract LEF, logical and
+power-aware netlists, SPEF, a late and an early Liberty model per corner, the mode
+SDCs, GDS, in `build/flow/views/`), `make views-check` (each view loaded once in the
+tool an integrator would use) with its bad inputs, `make views-compare` (every model
+arc against flat timing) with its bad inputs, and `make own-checks`, and fails if any
+of them fails. `SIGNOFF_ARGS=--record` writes the run's figures to runs/signoff.csv,
+whose `lakina_rcd_950` rows are the ones compared; the `lakina_rcd` rows stay release
+1.1's. `make signoff-r1.1` and `make signoff-r1.0` rebuild and sign off the earlier
+releases from their commits, each in its own folder under `build/release/`; only
+PATH, HOME, FLOW_HOME and PYTHON_EXE pass into those builds, and the lock check reads
+N/A there, since no locked copy lies beside the folder. Other targets: `make picture`
 (the layout picture, for the layout that `FINAL` names), `make occ` (the clock
 controller simulation), `make model-table RUN=NAME` and `make clock-table RUN=NAME` (the
 tables of the integration notes). `build/` is a link to a cache folder and is never
@@ -285,10 +292,8 @@ signoff/pending is empty. Left open or noticed:
   The flow's global-route estimate read the request-word paths of the first ECO run
   about 200 ps worse than sign-off's extraction (runs/eco11.rst), which is why the ECO
   repairs a second time on the extraction.
-- runs/signoff.csv holds release 1.1's figures since `signoff-eco11b`. A sign-off of
-  the 1.0 layout from this commit (`make signoff-r1.0`, not run) would therefore fail
-  its record check, since wire length and synthesized cells differ by more than 2%.
-  Release 1.0's figures stay in the file's history (commit 71ff1b5).
+- `make signoff-r1.0` and `make signoff-r1.1` were not run from this commit. Each
+  compares with the runs/signoff.csv of its own release commit.
 - The ECO's route ran once; its DRT-1231 handling (three attempts, the stuck nets
   routed again) was not exercised on release 1.1.
 - A `crst_n` edge that falls inside the setup window of the count flops (review finding
