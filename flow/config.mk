@@ -18,8 +18,8 @@ STD_LIBS               := $(foreach vt,$(VT_FLAVOURS),$(foreach g,$(LIB_GROUPS),
                             $(FLOW_LIB_DIR)/asap7sc7p5t_$(subst %,$(VT_NAME_$(vt)),$(g)).lib))
 export STD_LIBS
 export DFF_LIB         := $(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(VT_NAME_$(firstword $(VT_FLAVOURS)))_SS_nldm_220123.lib
-# SLVT serves the clock path only (tree buffers, gates and controller cells),
-# well inside the 35% limit; every other SLVT cell is dont_use.
+# SLVT serves the clock path (tree buffers, gates and controller cells) and the
+# cells that setup repair swaps (SETUP_VT); every other step has SLVT as dont_use.
 export CLOCK_VT        := SL
 export CLOCK_LIBS      := $(foreach g,$(LIB_GROUPS),$(FLOW_LIB_DIR)/asap7sc7p5t_$(subst %,$(VT_NAME_$(CLOCK_VT)),$(g)).lib)
 export CLOCK_LEF       := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(CLOCK_VT)_1x_220121a.lef
@@ -68,12 +68,14 @@ export PLACE_DENSITY_ADDON := 0.25
 # the extracted layout: on the worst 50 endpoints of runs flow4 and flow5 the
 # estimate read up to 12.7 ps better than extraction (runs/flow_margins.rst).
 export SETUP_MARGIN    := 15
+# Setup repair, from placement on, may also swap data-path cells to SLVT.
+export SETUP_VT        := SL
 # Scan scripts are owned apart from the flow. Once they are expected, a missing
 # one stops the placement stage.
 export SCAN_REQUIRED   := 1
 export HOLD_BUF        := BUFx2_ASAP7_75t_$(firstword $(VT_FLAVOURS))
 GPL_VARS               := SIGNAL_LAYERS CLOCK_LAYERS PLACE_PAD PLACE_DENSITY_ADDON SCAN_REQUIRED
-PLACE_VARS             := SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN
+PLACE_VARS             := SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN SETUP_VT
 
 # CLOCK TREE
 export CTS_BUFFERS     := BUFx12f_ASAP7_75t_$(CLOCK_VT) BUFx16f_ASAP7_75t_$(CLOCK_VT)
@@ -89,9 +91,6 @@ CTS_VARS               := CTS_BUFFERS CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_
 # Extracted slews in run flow3 came up to 5% above the flow's estimate (32 pins over
 # the 320 ps limit, worst 336.5 ps), so slew is repaired with a 10% margin.
 export HOLD_MARGIN     := 8
-# Setup repair may also swap data-path cells to SLVT. Every other step keeps
-# SLVT to the clock path.
-export SETUP_VT        := SL
 export HOLD_BUFFER_PERCENT := 10
 export SLEW_MARGIN     := 10
 REPAIR_VARS            := SETUP_MARGIN SETUP_VT HOLD_MARGIN HOLD_BUFFER_PERCENT FAST_CORNER SLEW_MARGIN

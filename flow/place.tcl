@@ -72,11 +72,19 @@ foreach inst $controller {
 # PORT BUFFERS AND REPAIR
 # Setup is repaired here with ideal clocks, so the placed timing already
 # shows what the RTL leaves and long nets get trees instead of slew chains.
+# The 5% derates of sign-off already apply here, so the repair aims at the slack that
+# the extracted layout will show rather than 50 ps above it.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 estimate_parasitics -placement
+# At 950 MHz the recurrences need SLVT where sizing alone falls short, and a swap
+# made here is placed with its neighbours rather than squeezed in after the tree.
+allow_setup_vt
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+set_dont_use_cells
 estimate_parasitics -placement
 
 # DETAILED PLACEMENT
