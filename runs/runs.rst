@@ -311,3 +311,14 @@ the tree they use ideal clocks. Each name has a record beside this file.
      - not run
      - lock, design, bench, coverage and mutants pass at 950 MHz; record in
        runs/fold_950.rst
+   * - trial950-1
+     - folded 1.1 RTL, synthesis at 1,053 ps, placement repair with 5% derates and SLVT
+       allowed; no RTL change for speed
+     - +10.0 / 0 placed, ideal clocks, every mode (bounds +40.9)
+     - +34.2
+     - not run
+     - not run
+     - not run
+     - 10,712 incl. macros (46,289 cells, 0.7% SLVT)
+     - inside the -53 ps trial bound only at the repair's margin; the RTL changes
+       for speed go ahead; record in runs/trial950.rst

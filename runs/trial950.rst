@@ -56,7 +56,7 @@ endpoints at it are the same structures as above: ``u_vd_normal.u_bmu.q_mag0[24]
 
 The bound is met without any RTL change, but only at the repair's margin, before the
 clock tree and its skew, and with the loops carrying the same buffer chains. The RTL
-changes of the plan (:doc:`../doc/plan`) remove those chains, so that the tree and
+changes of the plan (doc/plan.rst) remove those chains, so that the tree and
 the route have room.
 
 A first placement (trial950-0) without the derates or SLVT ended at the repair's
