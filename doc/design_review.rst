@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements and
 the plan, each working concrete cases through it. A second set of cases (S1 to S6) came
-from a later reading of the plan. Each fault below was checked against the plan and the
+from a later reading of the plan. Release 1.1's specification section and ECO plan got
+one reader (E1 to E8), and so did release 2.0's plan for 950 MHz (F1 to F9). Each fault below was checked against the plan and the
 kit, and the specification (:doc:`plan`) carries the fix. The last column names the
 bench run (``+test=NAME`` of the top-level testbench), model test or flow run that
 covers the case. The run records in runs/ and the README give the results.
@@ -283,4 +284,74 @@ write, a read in the update cycle and either side of it, and the 13-bit width.
      - minor
      - Each rule is stated once: the outcomes in the table of the TA byte count
        section, the reset value in the register table, the mechanism in the plan.
+     - none needed
+   * - F1
+     - The plan said that the flops of every register copy carry a keep attribute. A
+       keep on the signal does not stop Yosys from merging equal flops: a two-register
+       test kept 4 of 8 flops, so the path-metric copies would vanish and the loop
+       return to about -82 ps.
+     - serious
+     - Copies are named ``*_copy_q``; synthesis sets keep on the flop cells driving
+       those names after elaboration and checks that every copy flop is in the
+       netlist.
+     - synthesis of the 2.0 RTL (copy flops counted in the netlist)
+   * - F2
+     - "Every other step keeps SLVT as dont-use" bans SLVT from the clock tree, while
+       the 350 ps insertion budget rests on SLVT clock cells. In LVT the tree buffers
+       are about 20% slower, which takes insertion to roughly 355 to 370 ps.
+     - serious
+     - The clock tree, its gates and the controller cells stay SLVT, and count in the
+       SLVT share.
+     - own clock check (insertion per clock, mode and corner) and SLVT share on the
+       2.0 layout
+   * - F3
+     - The ``rrst_n`` minimum of 8 ns leaves 0.11 ns over the 7.89 ns that the register
+       handshake needs, and the reset's assertion reaches the acknowledge mask 100 to
+       150 ps after the pin.
+     - none
+     - No change. The mask comes from the reset synchronizer, whose release follows at
+       least one rclk edge after the pin's release, so the mask's low pulse is longer
+       than the pin's by more than the assertion delay.
+     - bench ``reset_rclk`` and ``reset_all`` (resets in traffic at the minimum length)
+   * - F4
+     - The block's drops and the chip's add. At 950 MHz the block uses about 1.71% of
+       the 2% on VDD, so a chip that kept release 1.1's remainder of 0.44% would go
+       over.
+     - serious at chip level
+     - The integration notes give the 2.0 drop as a change that the chip must take;
+       the block still meets its own 2%.
+     - sign-off's static drop on the 2.0 layout; integration notes for 2.0
+   * - F5
+     - The plan bounded the drop by the frequency ratio, while the drop follows the
+       current near the worst node, and the new copies raise it in the ACS arrays more
+       than the average.
+     - minor
+     - The scaled figures are marked as estimates, and sign-off's analysis on the 2.0
+       layout decides.
+     - sign-off ``ir`` on the 2.0 layout
+   * - F6
+     - The width of the error difference was not given. With 9-bit differences, 900
+       of the TA detector's 261,632 sample and ideal pairs give a magnitude other than
+       min(abs(e), 31).
+     - minor
+     - The differences stay 10 bits; the new magnitude is compared with the old one for
+       every pair.
+     - exhaustive magnitude check in tests/unit/vd; unit bench of the detectors
+   * - F7
+     - The loop budget was worked on the normal detector's path (-81.6 ps), while the TA
+       detector's is 2.7 ps worse.
+     - minor
+     - The plan names both; with the same changes the TA path ends near +27 ps.
+     - placed and extracted timing of the 2.0 layout
+   * - F8
+     - The word select ahead of the traceback's bank output register breaks the plan's
+       rule that every SRAM output is registered before logic.
+     - minor
+     - The rule names the exception; the path is about 240 ps of derated clock-to-out
+       plus the select, well inside the period.
+     - setup at SS on the 2.0 layout
+   * - F9
+     - The interface document still gave rclk as 850 MHz in the fastest zone.
+     - minor
+     - Changed to 950 MHz.
      - none needed

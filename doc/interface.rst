@@ -10,7 +10,7 @@ Ports
 =====================  ====  ========  =====  ==================================================
 port                   dir   clock     edge   meaning
 =====================  ====  ========  =====  ==================================================
-``rclk``               in    n/a       north  read clock, 850 MHz in the fastest zone
+``rclk``               in    n/a       north  read clock, 950 MHz in the fastest zone
 ``rrst_n``             in    async     north  rclk domain reset, active low
 ``rs_sample0[7:0]``    in    rclk      west   earlier sample of the pair, two's complement
 ``rs_sample1[7:0]``    in    rclk      west   later sample of the pair

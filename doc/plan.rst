@@ -6,8 +6,9 @@ equalized 8-bit samples per read clock, marks thermal-asperity (TA) regions from
 baseline-shift detector, decodes every sample with two radix-4 Viterbi detectors,
 takes each decided bit from one detector or the other by its mark, and hands bytes
 with a per-byte TA flag to the sector decoder on the controller clock. It is one flat
-block, ``lakina_rcd``, in ASAP7, signed off at 850 MHz rclk at SS (0.63 V, 100 C) in
-three clock modes on one layout and one clock tree.
+block, ``lakina_rcd``, in ASAP7, signed off at SS (0.63 V, 100 C) in three clock modes
+on one layout and one clock tree. Release 2.0 runs rclk at 950 MHz, up from 850 MHz in
+releases 1.0 and 1.1, on the same die.
 
 What is seen at the ports and registers is specified in :doc:`interface`. This
 document gives the function at beat level, the units, the memories, the clocks and
@@ -315,7 +316,7 @@ review finding or failing test that calls for it.
 Release 1.1 added ``TA_BYTES`` and the new ``ID`` as a functional ECO on the release
 1.0 layout, with the change held as a patch on the frozen RTL (:doc:`eco`). Release 2.0
 folds that patch into rtl/, which is frozen again for the 950 MHz layout once the
-changes for speed are in.
+changes for speed (see Timing) are in.
 
 Clocks, modes and resets
 ------------------------
@@ -323,7 +324,7 @@ Clocks, modes and resets
 ========  ==================================  ==========  =================================
 clock     source and entry                    period      domain
 ========  ==================================  ==========  =================================
-rclk      synthesizer PLL, north edge at the  1.176 ns    the whole data path
+rclk      synthesizer PLL, north edge at the  1.0526 ns   the whole data path
           keep-out's west side
 cclk      controller, east edge               1.25 ns     FIFO read side, byte port
 regclk    register fabric, south edge         5.0 ns      register port front end
@@ -365,6 +366,31 @@ in its idle state while ``scan_en`` is high and sits outside the scan chains. Cl
 their source names through the controllers; there are no generated clocks. The regclk
 domain takes sclk through a plain clock mux in both test modes.
 
+The fall of ``scan_en`` reaches the controller state through two synchronizer flops,
+in one or two fast cycles depending on where it lands. One more cycle leaves the armed
+state, the wait takes 16, and the pulse gate's latch opens for the edge after the
+last wait cycle. At 950 MHz this gives:
+
+=====================================  ============  =================  =================
+step                                   fast cycles   rclk (ns)          cclk (ns)
+=====================================  ============  =================  =================
+synchronizer                           1 to 2        1.05 to 2.11       1.25 to 2.50
+leaving the armed state                1             1.05               1.25
+wait (``OCC_WAIT_CYCLES``)             16            16.84              20.00
+``scan_en`` fall to the first pulse    19 to 20      20.00 to 21.05     23.75 to 25.00
+capture pulse, high phase              half          0.526              0.625
+two pulses, rise to rise               1             1.053              1.250
+last pulse over                        within 22     23.16              27.50
+=====================================  ============  =================  =================
+
+Each pulse is the fast clock's own high phase followed by a full low phase, so it
+spans one full period. The shortest handoff from sclk to capture is therefore 19 rclk
+cycles from the ``scan_en`` fall, 20.0 ns at 950 MHz against 22.3 ns at 850 MHz. The
+synchronizer and the wait set it, and the wait must cover the settling of ``scan_en``
+at every scan flop, which is timed within one sclk period (10 ns). The controller
+simulation (``make occ``) runs its 20 handoffs with rclk at 1.0526 ns, once with one
+pulse and once with two.
+
 Resets
 ~~~~~~
 
@@ -390,7 +416,7 @@ and the two plain stages that follow. The slowest rclk is 600 MHz (1.67 ns) and 
 register front end runs at 5 ns, so ``regrst_n`` needs 20 ns, rounded up to 24 ns. The
 register handshake needs one more rule on ``rrst_n``: a request that is acknowledged as
 ``rrst_n`` asserts must not be served again after the reset, which holds when the reset
-outlasts two regclk periods less two rclk periods (10 - 2.35 = 7.65 ns at 850 MHz). The
+outlasts two regclk periods less two rclk periods (10 - 2.11 = 7.89 ns at 950 MHz). The
 8 ns minimum covers it. ``regrst_n`` needs nothing more, because the front end raises a
 request only once it sees the acknowledge level low.
 
@@ -429,15 +455,78 @@ edge south of the keep-out; register, test, ``regclk``, ``regrst_n`` and ``sclk`
 the south edge; ``rclk`` and ``rrst_n`` on the north edge at the keep-out boundary.
 Signals use M1 to M7; M8 and M9 carry power only.
 
+Release 2.0 keeps the die of release 1.1 (RTL freeze), the keep-out, the macro
+placement and orientation and the pin sides. It adds the spare cells below, and
+the register copies for speed (see Timing) add about 220 flops.
+
 Power grid: M1 and M2 rails, M5 and M6 straps over the core and over the macros (whose
 supply pins are M4 stripes), M7 straps and an M8/M9 mesh; M5 to M7 at a 5.4 um pitch
 (M7 5.4 since run flow5), M8 and M9 at 10.8 um. The register file and the 64x28 arrays,
 which are only 6 um across their supply stripes, get M5 straps of their own every
-1.08 um (runs/flow_pdn.rst). The static drop budget is 2% per rail at the typical
-corner, with the SRAM powers of the requirements. On the signed-off layout
-(``signoff-flow6-eco``) the block drops 1.56% on VDD and 1.24% on VSS at 79.0 mW of
-workload power; both figures are estimates, since they rest on the given SRAM powers
-and the kit's typical-only SRAM views.
+1.08 um (runs/flow_pdn.rst). Release 2.0 keeps this grid. The static drop budget is 2%
+per rail at the typical corner, with the SRAM powers of the requirements. The release
+1.1 layout (``signoff-eco11b``) drops 1.56% on VDD (10.9 mV) and 1.24% on VSS at
+79.2 mW of workload power, and at 950 MHz we expect about 1.71% and 1.36% (below).
+All these figures are estimates, since they rest on the given SRAM powers and the
+kit's typical-only SRAM views.
+
+Power and static drop at 950 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off reads power at TT on the testbench's sustained workload. It adds the given
+SRAM figures (1.5 mW per 128x64, 1.2 per 256x34, 0.5 per 64x28 and 0.8 for the 32x46)
+to the power of the kit's SRAM views, which charge 1.345 pJ on every edge of an SRAM
+clock pin and leak 0.129 mW each (:doc:`integration`, section Power). Its leakage
+figure for ``signoff-eco11b``, 1.98 mW, is nearly all those 15 views (1.93 mW), which
+leaves about 0.05 mW for the standard cells. We scale each part of the 1.1 figure to
+950 MHz. Every standard cell and every rclk pin of an SRAM is taken to scale with rclk,
+which overstates the small cclk and regclk parts. The given SRAM figures stay as the
+specification gives them.
+
+=========================  ========  ========  ============================================
+part                       1.1 (mW)  2.0 (mW)  basis
+=========================  ========  ========  ============================================
+standard cells, dynamic    23.33     26.08     times 950/850
+added flops (222 net)      0         0.59      2.38 uW per flop (clock and sequential power
+                                               of ``signoff-eco11b`` over its 5,408 flops),
+                                               times 950/850
+standard cells, leakage    0.05      0.08      about 2,000 more SLVT cells (see Timing)
+SRAM views                 38.63     42.69     rclk clock-pin energy times 950/850, the
+                                               cclk pin and the leakage unchanged
+given SRAM figures         17.20     17.20     fixed
+total                      79.21     86.64
+=========================  ========  ========  ============================================
+
+The static drop follows the current near the worst node rather than the total, so the
+figures below, the 1.1 drop scaled by the block's power (+9.4%) or by the frequency
+(+11.8%), are estimates. The new copy flops sit in the add-compare-select arrays, where
+the local current rises by more than the average. The sign-off command's static drop
+analysis on the 2.0 layout decides:
+
+======  =====================  ==========================  ==========================  =====
+rail    ``signoff-eco11b``     scaled by power (estimate)  scaled by frequency         limit
+======  =====================  ==========================  ==========================  =====
+VDD     1.56% (10.9 mV)        1.71% (11.9 mV)             1.74%                       2%
+VSS     1.24% (8.7 mV)         1.36% (9.5 mV)              1.39%                       2%
+======  =====================  ==========================  ==========================  =====
+
+Both estimates stay within the limit. The drops of the block and the chip add, so the
+chip's share of the 2% on VDD falls from 0.44% to about 0.29%. :doc:`integration`
+gives the measured figure with release 2.0, as a change that the chip must take.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.0 adds spare cells for a later metal-only ECO. They stand in clusters on a
+grid over the standard-cell area, so that every unit has one nearby. A cluster holds
+NAND2, NOR2 and inverters for an added term or a changed polarity, a buffer, AOI22,
+OAI22 and AO22 cells for a select (the kit has no MUX2), an XOR2 and one scan flop,
+with a tie cell holding every input. The spares are placed after global placement and
+kept through every later stage. They are not fill, so the filler step and the ECO
+stage, which removes the fillers, leave them alone. The flow lists every spare and its
+location in the build folder. The spare flops stay outside the scan chains, so the
+chains and their lengths are as without them. The clusters take about 0.5 to 1% of
+the cells, on a grid of about 30 um.
 
 Clock tree and insertion budget
 -------------------------------
@@ -462,11 +551,22 @@ margin to 350 ps                     40 ps
 Insertion is read at the slow corner as the late arrival at each flop and SRAM clock
 pin, with the 5% late derate, less the arrival at the clock pin. The difference leaves
 out the SDC's driving cell, which belongs to the clock's source outside the block.
+The budget does not depend on the period, so release 2.0 keeps it, with the same
+targets of 350 ps insertion and 80 ps skew. It rests on SLVT clock cells: in LVT the
+tree's buffers are about 20% slower at SS (BUFx12f 34.1 against 28.3 ps), which would
+take insertion past 350 ps, so the tree, the clock gates and the controller cells stay
+SLVT. On release 1.1 rclk reached at most
+311.4 ps of insertion (capture, SS) and 41.0 ps of skew (table below).
 
 Each controller's own flops sit on the raw clock ahead of the controller. The tree
 builder lines them up with their domain by a delay chain, and the tree stage then
 takes buffers off that chain until the flops are within half a buffer of the domain's
-mean arrival. The routed figures per clock, mode and corner are in the table below;
+mean arrival. In capture the cclk domain takes its pulses through the pulse gate,
+about 60 ps later than in func, while the controller's flops see the raw clock in both
+modes. Lined up with the func arrival, as in release 1.1, they left 70.8 ps of cclk
+skew in capture at SS. In release 2.0 the tree stage lines them up midway between the
+func and capture arrivals, which should leave both modes near 35 ps. The routed
+figures of release 1.1 per clock, mode and corner are in the table below;
 every figure that includes an SRAM clock pin is an estimate on the typical-only SRAM
 view.
 
@@ -482,11 +582,160 @@ Timing
 ------
 
 The add-compare-select recurrence is the critical loop: clock-to-Q, the metric add, the
-six compares, the select decode, the 4:1 mux and setup, with 35 ps of uncertainty and 5%
-OCV, in 1,176 ps at SS. Branch metrics arrive registered and the states of a butterfly
-are placed together. SRAM paths assume 218 ps clock-to-out and 50 ps setup and hold in
-the typical-only view, derated 10%; every SRAM output is registered before logic.
+six compares, the select decode, the 4:1 mux and setup, with 31.6 ps of uncertainty and
+5% OCV, in 1,052.6 ps at SS. Branch metrics arrive registered and the states of a
+butterfly are placed together. SRAM paths assume 218 ps clock-to-out and 50 ps setup and
+hold in the typical-only view, derated 10%. Every SRAM output is registered before
+logic, except that the traceback selects one of its four bank words ahead of the
+output register (about 240 ps of derated clock-to-out, then the select and its wire,
+well inside the period).
 Multicycle and false paths inside one clock are not used.
+
+Changes for speed
+~~~~~~~~~~~~~~~~~
+
+The release 1.1 layout, re-timed at 950 MHz on its extraction at SS with the 5% derates,
+fails 647 rclk endpoints, worst -96.2 ps and -27.5 ns in total. Most of it comes from
+chains of buffers behind a few heavily loaded registers, and release 2.0 removes three
+of them in the RTL:
+
+* Each path metric is held in two equal registers. Each copy loads the adders of two
+  of the four successors, which removes the two fanout buffers behind the register
+  (86.5 ps on the worst loop path).
+* The traceback selects the merge and decode words at the bank output register, with
+  the period of ``beat_q[0]``, and registers ``first``. This removes about 390 ps of
+  decode and buffers between ``beat_q`` and ``decode_state``, and the bank output
+  registers shrink from 4x64 to 2x64 bits.
+* The branch-metric unit gets copies of its filter-stage registers, each loading at
+  most 8 error entries. It forms ``y - g`` and ``g - y`` side by side and lets the sign
+  pick the magnitude, instead of negating with a serial +1. This removes about 260 ps
+  of buffers. The differences stay 10 bits wide, as the 9-bit operands are
+  sign-extended: at 9 bits, 900 of the TA detector's 261,632 sample and ideal pairs
+  would give a different magnitude. The new form is checked against the old one for
+  every pair.
+* Yosys merges equal registers, also when the signal carries a keep attribute. Every
+  copy is therefore named ``*_copy_q``, and synthesis sets keep on the flop cells that
+  drive those names after elaboration, then checks that the netlist still holds every
+  copy flop.
+
+Net, the changes add 222 flops. The failing endpoints of the re-timed layout by unit:
+
+===========================  ========  ==========  ==========================================
+unit                         failing   worst (ps)  release 2.0
+===========================  ========  ==========  ==========================================
+``u_vd_normal.u_acs``        218       -81.6       metric copies and SLVT (budget below)
+``u_vd_ta.u_acs``            118       -84.3       metric copies and SLVT
+``u_vd_normal.u_bmu``        152       -87.0       filter copies and magnitude
+``u_vd_ta.u_bmu``            41        -91.7       filter copies and magnitude
+``u_vd_normal.u_traceback``  4         -96.2       word select at the bank output register
+``u_vd_ta.u_traceback``      4         -78.5       word select at the bank output register
+``u_ta_detect``              83        -51.4       setup repair
+``u_input``                  7         -75.5       setup repair
+``u_regs``                   18        -18.5       setup repair
+``u_realign``                2         -4.5        setup repair
+total                        647       -96.2
+===========================  ========  ==========  ==========================================
+
+Adding the removed delay to the re-timed slack, we expect ``decode_state`` to end
+near +290 ps. The merge path (-71.5 ps) loses 344 ps of buffers with the same change
+and should end near +270 ps, and the magnitudes near +170 ps. The last four units have
+no change in the RTL and rely on setup repair from placement on. The worst of them is
+the input stage's drain count (``open_q`` to ``drain_left_q``, -75.5 ps), where
+``open_q`` drives an OR3 with a fanout of 23 and the path runs through five buffers in
+a row (232 ps). The register file's read data misses the request-word bound of
+1,052.6 ps by 18.5 ps, and the flow's tighter 1,027.6 ps by 43.5 ps.
+
+Add-compare-select budget
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The normal detector's worst loop path on the re-timed layout runs from
+``u_vd_normal.u_acs.g_bfly[2].u_bfly.pm[28]_reg`` to ``pm[52]_reg`` of the same
+butterfly, at -81.6 ps. The TA detector's is 2.7 ps worse (-84.3 ps) with the same
+stages, so with the same changes it ends near +27 ps, and the budget below holds for
+both. Its stages must fit into 1,052.6 ps less 31.6 ps of
+uncertainty, 1,021.0 ps. Every figure carries the 1.05 late derate, and each stage
+includes the wires into its cells. The clock row is the launch clock's late arrival
+less the capture clock's early arrival (derated 0.95) and less the reconvergence
+credit (298.7 - 245.1 - 37.7 ps).
+
+==============================  ========  ========  ========================================
+stage                           1.1 (ps)  2.0 (ps)  what changes it
+==============================  ========  ========  ========================================
+clock-to-Q                      70.4      120       each copy drives about 10 fF itself,
+                                                    where an SDFHx1 is 48 ps slower than at
+                                                    its 1.85 fF on 1.1 (SS Liberty)
+fanout buffers (2)              86.5      0         removed by the copies
+add (8 cells)                   439.8     405       SLVT on part of the carry chain (all
+                                                    eight in SLVT give 296.6)
+compare (4 cells)               173.8     160       SLVT (all four give 129.2)
+select decode (fanout 16, 14)   151.6     135       SLVT and sizing (both in SLVT give 110.4)
+4:1 mux (2 cells)               98.6      90        SLVT (both give 80.4)
+wire into the register          25.2      25        none, the mux drives a 23.9 fF wire, now
+                                                    to two copies
+setup                           40.8      40        none (173.5 ps slew at D)
+clock                           15.9      16        none, the tree targets are unchanged
+total                           1,102.6   991
+slack                           -81.6     +30
+==============================  ========  ========  ========================================
+
+The copies alone would leave the path 45 ps short, because the copy's clock-to-Q takes
+back more than half of what the buffers cost. With all 16 loop cells of the path
+swapped to SLVT in place, the re-timing gives +167.5 ps. The budget asks for 74 ps of
+that gain, about 30%, and keeps 30 ps for the flow's 15 ps setup margin and for loop
+paths placed worse than this one. It takes the copies as SDFHx1, the only flop size in
+the 1.1 layout. A larger flop (SDFHx3, the twin of DFFHQNx3) would give back about
+12 ps.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis maps LVT and RVT cells, with LVT for the flops and ties. In release 1.1 SLVT
+served the clock path, and setup repair after the tree could swap cells to SLVT. That
+made 617 of 51,302 cells (1.2%), against the specification's limit of 35%. In release
+2.0 setup repair may swap data-path cells to SLVT from placement on. Hold buffers stay
+LVT or RVT. The clock tree, its gates and the controller cells stay SLVT (section
+Clock tree and insertion budget). SLVT is dont-use in every other step.
+
+The loops decide the share. The fan-in of the 336 path-metric registers holds 15,595
+cells. On the re-timed layout 6,238 of them lie on failing paths and 3,681 on paths
+worse than -25 ps. If repair swaps about a third of the cells on those worse paths,
+that is about 1,200 cells. With a few hundred in the other units we expect about 2,000
+SLVT data-path cells, so SLVT ends near 5% of about 52,000 cells. With every loop cell
+of a failing path in SLVT it would be 13%.
+
+SLVT costs leakage. The kit's Liberty gives this unconditional ``leakage_power`` at SS
+(0.63 V, 100 C) and these ratios at SS and FF (0.77 V, 0 C):
+
+==========  ========  ========  =========  =========  =========  =========  =========
+cell        RVT (nW)  LVT (nW)  SLVT (nW)  SLVT/LVT   SLVT/LVT   SLVT/RVT   SLVT/RVT
+                                           at SS      at FF      at SS      at FF
+==========  ========  ========  =========  =========  =========  =========  =========
+INVx2       1.41      9.66      61.4       6.4        12.0       43         101
+NAND2x1p5   1.61      11.38     72.7       6.4        11.6       45         80
+BUFx4f      3.77      25.78     164.2      6.4        12.0       44         101
+AO21x1      1.60      11.00     70.1       6.4        11.9       44         94
+SDFHx1      3.71      25.34     161.6      6.4        11.9       44         95
+==========  ========  ========  =========  =========  =========  =========  =========
+
+At TT (0.7 V, 25 C), the corner of sign-off's power check, the kit's TT Liberty gives
+10.0 to 10.2 for SLVT/LVT and 94 to 100 for SLVT/RVT on the same cells. Sign-off does
+not check leakage on its own, and the standard cells of release 1.1 leak about
+0.05 mW of its total (Power and static drop at 950 MHz). Summed from the TT Liberty over
+the cells that would be swapped, about 2,000 SLVT cells add about 0.03 mW (0.17 mW at
+SS), and the 13% bound 0.09 mW (0.53 mW at SS). Against 86.6 mW of workload power
+neither matters, and the static drop moves by less than 0.002%.
+
+Faster cells also shorten hold paths. At FF the worst hold slack at the path-metric
+registers of the 1.1 layout is 29.1 ps, and 25.2 ps with all 6,238 loop cells of
+failing paths in SLVT, so the swap adds no hold repair there. Hold repair at FF after
+the tree stays as in release 1.1.
+
+Trial bound
+~~~~~~~~~~~
+
+The first placement at 950 MHz must show a worst setup slack of -53 ps or better (5% of
+the period) at SS, with scan flops, clock gates, 5% OCV and 31.6 ps of uncertainty,
+before any route is started.
 
 Scan
 ----
@@ -497,4 +746,11 @@ stay out of the chains. Scan is inserted by the project's own odb script: flops 
 swapped to scan flops after floorplan and stitched by location after global placement.
 ASAP7 scan flops have only QN, so the chains invert. After the stitch, each chain's ``scan_in`` and
 ``scan_out`` pins move onto the south edge below the chain's first and last flop, so
-no port net crosses the die.
+no port net crosses the die. The spare flops stay outside the chains.
+
+In capture the register domain runs on sclk alone, and its chain's ``scan_in[31]`` is
+timed from that domain's own clock arrival. Release 1.1 counted it in the flow SDC
+from sclk's arrival over the whole block and repaired its hold in the ECO stage
+(15.0 ps short at FF before). In release 2.0 the flow SDC counts ``scan_in[31]`` from
+the register domain's arrival, as capture does, so that its hold is repaired with the
+rest from placement on.
