@@ -40,7 +40,11 @@ export ABC_LOAD_FF     := 3.898
 export TIE_HI          := TIEHIx1_ASAP7_75t_$(firstword $(VT_FLAVOURS)) H
 export TIE_LO          := TIELOx1_ASAP7_75t_$(firstword $(VT_FLAVOURS)) L
 export MIN_BUF         := BUFx2_ASAP7_75t_$(firstword $(VT_FLAVOURS)) A Y
-SYNTH_VARS             := DESIGN_TOP VT_FLAVOURS DONT_USE_CELLS SYNTH_PERIOD_PS SYNTH_ADDER_MAP \
+# Flops of the register copies (*_copy_q): 672 in the path metrics, 106 in the
+# branch-metric filters. Synthesis stops on any other number, since merged copies
+# would bring the fanout chains back without another sign.
+export SYNTH_COPY_FLOPS := 778
+SYNTH_VARS             := DESIGN_TOP VT_FLAVOURS DONT_USE_CELLS SYNTH_PERIOD_PS SYNTH_COPY_FLOPS SYNTH_ADDER_MAP \
                           ABC_SCRIPT ABC_DRIVER ABC_LOAD_FF TIE_HI TIE_LO MIN_BUF
 
 # FLOORPLAN

@@ -34,6 +34,9 @@ read_slang -j $::env(FLOW_THREADS) -D SYNTHESIS --keep-hierarchy --ignore-assert
 setattr -unset init
 hierarchy -check -top $top
 
+# Copy registers share out the load of one register, so opt_merge must not fold them.
+setattr -set keep 1 w:*_copy_q %ci1 {t:$*dff*} %i
+
 # COARSE SYNTHESIS
 # The unit report keeps each instance of the top as its own module, so that
 # cells can be counted by unit. The netlist itself is flattened at once.
@@ -56,6 +59,13 @@ delete t:\$print
 splitnets
 yosys rename -wire -suffix _reg t:\$_*DFF*
 opt -purge
+
+# COPY REGISTERS
+set copy_flops [llength [split [string trim [tee -q -s result.string select -list c:*_copy_q*_reg]] "\n"]]
+if {$copy_flops != $::env(SYNTH_COPY_FLOPS)} {
+  error "SYNTH $copy_flops copy flops in the netlist, $::env(SYNTH_COPY_FLOPS) expected"
+}
+puts "SYNTH $copy_flops copy flops"
 
 # FLOPS
 dfflibmap -liberty $::env(DFF_LIB) {*}$dont_use

@@ -14,36 +14,38 @@ module rcd_vd_bmu #(
   output logic [4*STATES-1:0][10:0]                     bm        // into state T from predecessor d at 4T+d
 );
 
-  localparam int M       = (STATES == 16) ? 4 : 3;
-  localparam int ENTRIES = 2 * STATES;
-  localparam int GROUPS  = STATES / 4;
+  localparam int M            = (STATES == 16) ? 4 : 3;
+  localparam int ENTRIES      = 2 * STATES;
+  localparam int GROUPS       = STATES / 4;
+  localparam int COPY_ENTRIES = 8;      // error entries on one copy of the filter registers
+  localparam int COPIES       = (ENTRIES + COPY_ENTRIES - 1) / COPY_ENTRIES;
 
   // Saturated magnitude of the error against one ideal value, 0 on a silenced beat.
+  // Both differences are formed side by side and the sign of one picks the other when
+  // it is negative, so no increment follows the subtract.
   function automatic logic [4:0] error_magnitude(input logic [8:0] y, input logic [8:0] g, input logic silent);
-    logic [9:0] error;
-    logic [8:0] ones;
-    logic       over;
-    error = {y[8], y} - {g[8], g};
-    ones  = error[9] ? ~error[8:0] : error[8:0];
-    over  = (|ones[8:5]) | (error[9] & (&ones[4:0]));
+    logic [9:0] up;
+    logic [9:0] down;
+    logic [9:0] magnitude;
+    up        = {y[8], y} - {g[8], g};
+    down      = {g[8], g} - {y[8], y};
+    magnitude = up[9] ? down : up;
     if (silent)
       error_magnitude = '0;
-    else if (over)
+    else if (magnitude > 10'(rcd_pkg::ERR_SAT))
       error_magnitude = 5'(rcd_pkg::ERR_SAT);
-    else if (error[9])
-      error_magnitude = ones[4:0] + 5'd1;
     else
-      error_magnitude = ones[4:0];
+      error_magnitude = magnitude[4:0];
   endfunction
 
   // FILTER STAGE
-  logic [8:0] lane0;
-  logic [8:0] lane1;
-  logic       silent;
-  logic [8:0] f_lane0;
-  logic [8:0] f_lane1;
-  logic       f_silent;
-  logic       f_valid;
+  logic [8:0]             lane0;
+  logic [8:0]             lane1;
+  logic                   silent;
+  logic [COPIES-1:0][8:0] f_lane0_copy_q;
+  logic [COPIES-1:0][8:0] f_lane1_copy_q;
+  logic [COPIES-1:0]      f_silent_copy_q;
+  logic                   f_valid;
 
   if (TA_PATH) begin : g_bandpass
     logic [7:0] last_s0;
@@ -72,10 +74,15 @@ module rcd_vd_bmu #(
     assign silent = ra_erase;
   end
 
-  always_ff @(posedge clk) begin
-    f_lane0  <= lane0;
-    f_lane1  <= lane1;
-    f_silent <= silent;
+  // The filter registers are copied to cut the fanout ahead of the error subtractors.
+  // Each copy has a process of its own, because synthesis folds equal bits of one
+  // register as a sign extension.
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    always_ff @(posedge clk) begin
+      f_lane0_copy_q[c]  <= lane0;
+      f_lane1_copy_q[c]  <= lane1;
+      f_silent_copy_q[c] <= silent;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -92,8 +99,8 @@ module rcd_vd_bmu #(
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < ENTRIES; n++) begin
-      q_mag0[n] <= error_magnitude(f_lane0, ideal[n], f_silent);
-      q_mag1[n] <= error_magnitude(f_lane1, ideal[n], f_silent);
+      q_mag0[n] <= error_magnitude(f_lane0_copy_q[n / COPY_ENTRIES], ideal[n], f_silent_copy_q[n / COPY_ENTRIES]);
+      q_mag1[n] <= error_magnitude(f_lane1_copy_q[n / COPY_ENTRIES], ideal[n], f_silent_copy_q[n / COPY_ENTRIES]);
     end
   end
 

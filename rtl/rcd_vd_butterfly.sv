@@ -2,9 +2,9 @@
 module rcd_vd_butterfly (
   input  logic                                          clk,       // gated path-metric clock
   input  logic                                          rst_n,
-  input  logic [3:0][rcd_pkg::PM_WIDTH-1:0]             pm_pred,   // metrics of predecessors d = 0 to 3
+  input  logic [1:0][3:0][rcd_pkg::PM_WIDTH-1:0]        pm_pred,   // [copy][predecessor d]
   input  logic [3:0][3:0][10:0]                         bm,        // [successor t][predecessor d]
-  output logic [3:0][rcd_pkg::PM_WIDTH-1:0]             pm,
+  output logic [1:0][3:0][rcd_pkg::PM_WIDTH-1:0]        pm,        // [copy][successor t]
   output logic [3:0][1:0]                               dec
 );
 
@@ -17,8 +17,9 @@ module rcd_vd_butterfly (
     wins = ~diff[W-1];
   endfunction
 
-  logic [3:0][W-1:0] pm_next;
-  logic [3:0][1:0]   dec_next;
+  logic [3:0][W-1:0]      pm_next;
+  logic [3:0][1:0]        dec_next;
+  logic [1:0][3:0][W-1:0] pm_copy_q;
 
   for (genvar t = 0; t < 4; t++) begin : g_acs
     logic [3:0][W-1:0] cand;
@@ -34,8 +35,9 @@ module rcd_vd_butterfly (
     logic              win3;
 
     // ADD
+    // Copy 0 of each predecessor metric feeds successors 0 and 1, copy 1 feeds 2 and 3.
     for (genvar d = 0; d < 4; d++) begin : g_add
-      assign cand[d] = pm_pred[d] + W'(bm[t][d]);
+      assign cand[d] = pm_pred[t / 2][d] + W'(bm[t][d]);
     end
 
     // COMPARE
@@ -60,12 +62,15 @@ module rcd_vd_butterfly (
   end
 
   // REGISTERS
+  // Two equal copies of every metric halve the load on each register output.
   always_ff @(posedge clk) begin
     if (!rst_n)
-      pm <= '0;
+      pm_copy_q <= '0;
     else
-      pm <= pm_next;
+      pm_copy_q <= {pm_next, pm_next};
   end
+
+  assign pm = pm_copy_q;
 
   always_ff @(posedge clk) begin
     dec <= dec_next;

@@ -26,18 +26,14 @@ module rcd_vd_traceback #(
   endfunction
 
   // BANK OUTPUT REGISTERS
-  logic [3:0][2*DW-1:0] bank_q;
-  logic [1:0]           read_q;
-  logic [1:0][9:0]      beat_q;
-
-  // Written out per bank: a part select after a loop index into a packed array is not
-  // read by every simulator the project uses.
-  always_ff @(posedge clk) begin
-    bank_q[0] <= {bank_rdata[0][32 +: DW], bank_rdata[0][DW-1:0]};
-    bank_q[1] <= {bank_rdata[1][32 +: DW], bank_rdata[1][DW-1:0]};
-    bank_q[2] <= {bank_rdata[2][32 +: DW], bank_rdata[2][DW-1:0]};
-    bank_q[3] <= {bank_rdata[3][32 +: DW], bank_rdata[3][DW-1:0]};
-  end
+  logic [1:0]      read_q;
+  logic [1:0][9:0] beat_q;
+  logic [1:0]      read_period;
+  logic [63:0]     merge_rdata;
+  logic [63:0]     decode_rdata;
+  logic [2*DW-1:0] merge_word_q;
+  logic [2*DW-1:0] decode_word_q;
+  logic            first_q;
 
   // Read tags follow the macro's output cycle and the output register.
   always_ff @(posedge clk) begin
@@ -51,28 +47,34 @@ module rcd_vd_traceback #(
     beat_q <= {beat_q[0], trace_beat};
   end
 
-  // TRACE STEP
-  logic [1:0]      period;
-  logic [7:0]      offset;
-  logic            first;
-  logic [2*DW-1:0] merge_word;
-  logic [2*DW-1:0] decode_word;
-  logic [M-1:0]    merge_state;
-  logic [M-1:0]    decode_state;
-  logic [M+3:0]    merge_step;
-  logic [M+3:0]    decode_step;
-  logic [3:0]      newer_bits;
+  // The banks are selected ahead of the output register, with the period of the read
+  // that the macros answer in this cycle, so the trace step starts at a register.
+  assign read_period  = beat_q[0][9:8];
+  assign merge_rdata  = bank_rdata[read_period - 2'd1];
+  assign decode_rdata = bank_rdata[read_period + 2'd1];
 
-  assign period      = beat_q[1][9:8];
-  assign offset      = beat_q[1][7:0];
-  assign first       = (offset == 8'd0);
-  assign merge_word  = bank_q[period - 2'd1];
-  assign decode_word = bank_q[period + 2'd1];
+  always_ff @(posedge clk) begin
+    merge_word_q  <= {merge_rdata[32 +: DW], merge_rdata[DW-1:0]};
+    decode_word_q <= {decode_rdata[32 +: DW], decode_rdata[DW-1:0]};
+    first_q       <= (beat_q[0][7:0] == 8'd0);
+  end
+
+  // TRACE STEP
+  logic [1:0]   period;
+  logic [7:0]   offset;
+  logic [M-1:0] merge_state;
+  logic [M-1:0] decode_state;
+  logic [M+3:0] merge_step;
+  logic [M+3:0] decode_step;
+  logic [3:0]   newer_bits;
+
+  assign period = beat_q[1][9:8];
+  assign offset = beat_q[1][7:0];
 
   // The merge starts each period from state 0. The decode starts from the merge's end
   // state of the previous period, which the merge register still holds in this cycle.
-  assign merge_step  = trace_word(first ? '0 : merge_state, merge_word);
-  assign decode_step = trace_word(first ? merge_state : decode_state, decode_word);
+  assign merge_step  = trace_word(first_q ? '0 : merge_state, merge_word_q);
+  assign decode_step = trace_word(first_q ? merge_state : decode_state, decode_word_q);
 
   always_ff @(posedge clk) begin
     if (read_q[1]) begin

@@ -322,3 +322,14 @@ the tree they use ideal clocks. Each name has a record beside this file.
      - 10,712 incl. macros (46,289 cells, 0.7% SLVT)
      - inside the -53 ps trial bound only at the repair's margin; the RTL changes
        for speed go ahead; record in runs/trial950.rst
+   * - rtl950
+     - RTL changes for speed (traceback word select, filter copies and magnitude, metric
+       copies), synthesis at 1,053 ps
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 10,188.8 synthesized (49,591 cells, +2.0%)
+     - unit benches, planted faults, bench, coverage and mutants pass; synthesis keeps
+       all 778 copy flops; record in runs/rtl950.rst
