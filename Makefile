@@ -35,7 +35,8 @@ FLOW_SDC     := $(firstword $(wildcard constraints/flow.sdc) $(B)/provisional.sd
 SDC_FILES    := $(sort $(wildcard constraints/*.sdc) $(FLOW_SDC))
 SCAN_FILES   := $(wildcard flow/scan_*.tcl)
 export FLOW_SDC
-LOAD_TCL     := flow/load.tcl
+# The spare-cell procedures are sourced by the stages from global placement on.
+LOAD_TCL     := flow/load.tcl flow/spares.tcl
 
 # LIBRARIES
 # Liberty files are unpacked once into the build folder; yosys and abc read them plain.

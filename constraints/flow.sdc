@@ -58,6 +58,17 @@ set_false_path -to [get_pins {u_occ_rclk.u_scan_en_sync.sync_q1*/D u_occ_cclk.u_
 set_max_delay -ignore_clock_latency 1027.6 -from $request_words -to [get_clocks rclk]
 set_input_delay {*}$test_clock -min -20 [get_ports {scan_in[*]}]
 
+# In capture sclk reaches the register domain alone, so sign-off counts that chain's
+# scan_in[31] from the domain's own mean arrival. Here sclk also reaches every flop
+# through the controllers, and its mean over the block came later, which hid 15 ps of
+# hold at FF in run flow6. Once the tree is built the port counts from a register of
+# that domain, as in capture, with the same flow margin.
+set register_reference [lindex [at_mean_arrival regclk] 3]
+if {$register_reference ne ""} {
+  set_input_delay -clock sclk -reference_pin $register_reference -max 5000 [get_ports {scan_in[31]}]
+  set_input_delay -clock sclk -reference_pin $register_reference -min -20 [get_ports {scan_in[31]}]
+}
+
 # The SRAM inputs need 50 ps of hold, and the global-route estimate read their hold
 # up to 7 ps better than extraction at FF in run flow5 (runs/flow_margins.rst). Their
 # clock pins take 8 ps more hold uncertainty here. A pin's own uncertainty replaces the

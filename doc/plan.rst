@@ -525,8 +525,17 @@ with a tie cell holding every input. The spares are placed after global placemen
 kept through every later stage. They are not fill, so the filler step and the ECO
 stage, which removes the fillers, leave them alone. The flow lists every spare and its
 location in the build folder. The spare flops stay outside the scan chains, so the
-chains and their lengths are as without them. The clusters take about 0.5 to 1% of
-the cells, on a grid of about 30 um.
+chains and their lengths are as without them. Their clock, scan enable, scan input
+and data pins are tied low until an ECO uses one.
+
+The grid has a pitch of 21.6 um (four strap pitches). Of its 40 points, 2 fall in
+the keep-out, which leaves 38 clusters of 12 spares and a tie cell: 494 cells, about
+1% of the block's cells and about 60 um2. On the first placement with them (on the
+folded 1.1 netlist), every unit's cells lay within 20.3 um of a cluster, 7 to 13 um on
+average, and the placed slack was the same as without them. Gates, ties and tie nets
+are dont_touch. The flops are not, because a dont_touch flop stops the tree builder.
+Every stage from global placement on checks that each listed spare is still there,
+placed, with its master and its inputs tied, and fails otherwise.
 
 Clock tree and insertion budget
 -------------------------------

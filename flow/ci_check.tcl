@@ -18,7 +18,20 @@ foreach line [split $sdc_log \n] {
 # CONSTRAINED ENDPOINTS
 estimate_parasitics -placement
 set file $build/ci_check_setup.txt
-check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $file
+check_setup -verbose -unconstrained_endpoints -generated_clocks -loops > $file
+
+# Spare flops keep their clock tied low until an ECO uses one, so they alone may be
+# unclocked.
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin clocks] eq "" && ![string match $::env(SPARE_PREFIX)_* [get_full_name $pin]]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {$unclocked ne {}} {
+  lappend faults "[llength $unclocked] unclocked register pins, [lindex $unclocked 0] first"
+}
+puts "CI_CHECK [llength [all_registers -clock_pins]] register clock pins, [llength $unclocked] unclocked outside the spares"
 set fh [open $file]
 set text [read $fh]
 close $fh

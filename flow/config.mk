@@ -51,13 +51,16 @@ SYNTH_VARS             := DESIGN_TOP VT_FLAVOURS DONT_USE_CELLS SYNTH_PERIOD_PS 
 export CORE_UTIL       := 0.53
 export CORE_ASPECT     := 1.5
 export CORE_MARGIN     := 1.08
+# The core of releases 1.0 and 1.1 (die 180.792 x 121.230 um), which the chip
+# floorplan holds. Empty sizes the core from the netlist at CORE_UTIL.
+export CORE_SIZE       := 178.632 119.070
 export KEEPOUT_SIZE    := 40.0
 export MIN_ROW_WIDTH   := 14.0
 export PIN_LAYERS_H    := M4 M6
 export PIN_LAYERS_V    := M5 M7
 export TAP_CELL        := TAPCELL_ASAP7_75t_$(firstword $(VT_FLAVOURS))
 export TAP_DISTANCE    := 25
-FLOORPLAN_VARS         := CLOCK_VT CORE_UTIL CORE_ASPECT CORE_MARGIN KEEPOUT_SIZE MIN_ROW_WIDTH PIN_LAYERS_H \
+FLOORPLAN_VARS         := CLOCK_VT CORE_UTIL CORE_ASPECT CORE_MARGIN CORE_SIZE KEEPOUT_SIZE MIN_ROW_WIDTH PIN_LAYERS_H \
                           PIN_LAYERS_V TAP_CELL TAP_DISTANCE
 
 # POWER GRID
@@ -80,6 +83,23 @@ export SCAN_REQUIRED   := 1
 export HOLD_BUF        := BUFx2_ASAP7_75t_$(firstword $(VT_FLAVOURS))
 GPL_VARS               := SIGNAL_LAYERS CLOCK_LAYERS PLACE_PAD PLACE_DENSITY_ADDON SCAN_REQUIRED
 PLACE_VARS             := SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN SETUP_VT
+
+# SPARES
+# Spare cells for a metal-only ECO, added after global placement. A cluster holds
+# NAND2, NOR2 and INV for an added term or a changed polarity, a BUF for a weak
+# driver, AOI22, OAI22 and AO22 for a select (the kit has no MUX2), XOR2 for a count
+# or parity bit, and a scan flop for a missing register, with one tie cell. At a
+# 21.6 um pitch (four strap pitches) 38 of the 40 grid points fall on rows, which
+# gives 494 spares, about 1% of the placed cells, and puts every unit's cells within
+# about 20 um of a cluster.
+SPARE_FLAVOUR          := _ASAP7_75t_$(firstword $(VT_FLAVOURS))
+export SPARE_PREFIX    := spare
+export SPARE_PITCH     := 21.6
+export SPARE_CELLS     := $(foreach c,NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx2 INVx2 BUFx4 AOI22x1 OAI22x1 AO22x1 \
+                            XOR2x1 SDFHx1,$(c)$(SPARE_FLAVOUR))
+export SPARE_TIE       := TIELOx1$(SPARE_FLAVOUR)
+SPARE_VARS             := SPARE_PREFIX SPARE_PITCH SPARE_CELLS SPARE_TIE
+GPL_VARS               += $(SPARE_VARS)
 
 # CLOCK TREE
 export CTS_BUFFERS     := BUFx12f_ASAP7_75t_$(CLOCK_VT) BUFx16f_ASAP7_75t_$(CLOCK_VT)

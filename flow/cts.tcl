@@ -226,8 +226,13 @@ estimate_parasitics -placement
 # chain on the raw clock, on its own estimate before the SRAM drivers are added
 # and the chains below the controllers come out. In run flow5 that left the cclk
 # controller's flops 65 ps after the domain's mean (extracted, SS), and they set
-# cclk's skew at 73.8 ps. Chain buffers come out, nearest the flops first, while
-# the flops stay later than the domain's mean by more than half a buffer.
+# cclk's skew at 73.8 ps.
+# The own flops take the raw clock in every mode, while in capture the domain takes
+# its pulses through the pulse gate, about 60 ps later than in func on cclk. Lined up
+# with the func mean, as in run flow6, the flops set cclk's capture skew at 69.6 ps.
+# The target is therefore midway between the domain's func and capture means. Chain
+# buffers come out, nearest the flops first, while the flops stay later than the
+# target by more than half a buffer.
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -235,8 +240,32 @@ proc mean_arrival {pins} {
   }
   return [expr {$sum / [llength $pins]}]
 }
-# Arrivals are read in the functional mode, as sclk reaches the same flops.
-set_case_analysis 0 [get_ports {test_mode sclk}]
+
+proc domain_pins {clock own_names} {
+  set domain {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[lsearch -exact $own_names [get_full_name $pin]] < 0} { lappend domain $pin }
+  }
+  return $domain
+}
+
+# Both modes hold scan_en and sclk at 0, as sclk reaches the same flops, and func
+# holds test_mode at 0. Capture holds it at 1 and lets the fast clock through the
+# pulse gate, which the flow SDC stops there.
+proc set_mode {mode} {
+  unset_case_analysis [get_ports {test_mode scan_en sclk}]
+  foreach controller {u_occ_rclk u_occ_cclk} clock {rclk cclk} {
+    set gate [get_pins $controller.u_pulse_gate.u_icg/GCLK]
+    if {$mode eq "capture"} {
+      set_sense -type clock -positive -clocks [get_clocks $clock] $gate
+    } else {
+      set_sense -type clock -stop_propagation -clocks [get_clocks $clock] $gate
+    }
+  }
+  set_case_analysis 0 [get_ports {scan_en sclk}]
+  set_case_analysis [expr {$mode eq "capture"}] [get_ports test_mode]
+}
+
 foreach controller {u_occ_rclk u_occ_cclk} clock {rclk cclk} {
   set own {}
   set net NULL
@@ -247,13 +276,23 @@ foreach controller {u_occ_rclk u_occ_cclk} clock {rclk cclk} {
     set net [[$inst findITerm CLK] getNet]
   }
   set own_names [lmap pin $own {get_full_name $pin}]
-  set domain {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[lsearch -exact $own_names [get_full_name $pin]] < 0} { lappend domain $pin }
+
+  # Domain means in both modes
+  set_mode capture
+  set capture_domain [domain_pins $clock $own_names]
+  if {$capture_domain eq {}} {
+    error "CTS no flops of the $clock domain found in capture"
   }
+  set capture_mean [mean_arrival $capture_domain]
+  set_mode func
+  set domain [domain_pins $clock $own_names]
   if {$own eq {} || $domain eq {}} {
     error "CTS no flops of $controller or of its domain found"
   }
+  set func_mean [mean_arrival $domain]
+  set capture_delay [expr {$capture_mean - $func_mean}]
+  puts [format "CTS %s domain: %d sinks in func, %d in capture, capture mean %.1f ps after func" \
+    $clock [llength $domain] [llength $capture_domain] $capture_delay]
 
   # Delay buffers from the flops back to the port
   set chain {}
@@ -267,22 +306,27 @@ foreach controller {u_occ_rclk u_occ_cclk} clock {rclk cclk} {
     set net [[$driver findITerm A] getNet]
   }
 
+  # The capture delay lies in the controller's output cell, above the chain, so it
+  # is read once and the chain is judged on func arrivals.
   set removed 0
   while {$chain ne {}} {
     set buffer [lindex $chain 0]
     set step [expr {[get_property [get_pins $buffer/Y] arrival_max_rise] \
                     - [get_property [get_pins $buffer/A] arrival_max_rise]}]
-    set excess [expr {[mean_arrival $own] - [mean_arrival $domain]}]
+    set excess [expr {[mean_arrival $own] - [mean_arrival $domain] - 0.5 * $capture_delay}]
     if {$excess <= 0.5 * $step} { break }
     remove_buffers $buffer
     set chain [lrange $chain 1 end]
     incr removed
     estimate_parasitics -placement
   }
-  puts [format "CTS %s: %d delay buffers taken off its own flops' chain, %d left, flops %.1f ps after the domain's mean" \
-    $controller $removed [llength $chain] [expr {[mean_arrival $own] - [mean_arrival $domain]}]]
+  set offset [expr {[mean_arrival $own] - [mean_arrival $domain]}]
+  puts [format "CTS %s: %d delay buffers taken off its own flops' chain, %d left, flops %.1f ps after the domain's func mean and %.1f ps before its capture mean" \
+    $controller $removed [llength $chain] $offset [expr {$capture_delay - $offset}]]
 }
-unset_case_analysis [get_ports {test_mode sclk}]
+unset_case_analysis [get_ports {test_mode scan_en sclk}]
 
 report_clock_latency
+source flow/spares.tcl
+check_spares cts
 write_db $build/4_cts.odb

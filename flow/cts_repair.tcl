@@ -41,6 +41,8 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 global_connect
+source flow/spares.tcl
+check_spares repair
 write_db $build/4_repair.odb
 
 puts "REPAIR after"

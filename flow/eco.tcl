@@ -151,5 +151,8 @@ puts "ECO [llength $cut_nets] nets with wires cut at a tile edge cleared: [lmap 
 
 global_route -end_incremental -congestion_report_file $build/7_eco_congestion.rpt
 
+source flow/spares.tcl
+check_spares eco
+
 # The detailed route runs in sessions of its own on this database
 write_db $build/7_eco_grt.odb

@@ -6,6 +6,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 check_antennas -report_file $build/6_antenna.rpt
+source flow/spares.tcl
+check_spares final
 
 # FINAL VIEWS
 # The database and the DEF are written before any extraction, which would drop

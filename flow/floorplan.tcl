@@ -34,6 +34,15 @@ set usable_area [expr {($cell_area + $macro_area) / $::env(CORE_UTIL)}]
 set core_area [expr {$usable_area + $keepout_in_core}]
 set core_h [snap [expr {sqrt($core_area / $::env(CORE_ASPECT))}] $row_h]
 set core_w [snap [expr {$core_h * $::env(CORE_ASPECT)}] $site_w]
+puts [format "FLOORPLAN planned core %.3f x %.3f um at %.0f%%" $core_w $core_h [expr {100 * $::env(CORE_UTIL)}]]
+
+# The outline was fixed at the release 1.0 RTL freeze, and the chip floorplan holds
+# it, so a later release takes that core and reports the utilization it gives.
+if {$::env(CORE_SIZE) ne ""} {
+  lassign $::env(CORE_SIZE) core_w core_h
+  puts [format "FLOORPLAN core fixed at %.3f x %.3f um, %.1f%% of the usable core" $core_w $core_h \
+    [expr {100 * ($cell_area + $macro_area) / ($core_w * $core_h - $keepout_in_core)}]]
+}
 set die_w [expr {$core_w + 2 * $margin}]
 set die_h [expr {$core_h + 2 * $margin}]
 set cx0 $margin

@@ -62,4 +62,9 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -density $density 
 # SCAN STITCH
 source_scan_script scan_stitch.tcl
 
+# SPARES
+# Added after the stitch, so that the spare flops stay outside the chains.
+source flow/spares.tcl
+place_spares
+
 write_db $build/3_gpl.odb

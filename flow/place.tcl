@@ -92,14 +92,19 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# SPARES
+source flow/spares.tcl
+check_spares place
+set units {u_vd_normal u_vd_ta u_ta_detect u_realign u_input u_events u_select u_out_fifo u_regs \
+  u_occ_rclk u_occ_cclk}
+report_spare_reach $units
+
 report_design_area
 write_db $build/3_place.odb
 
 # PICTURE
 # Synthesis names most gates without their unit, so each takes the unit most
 # of its neighbours have, in two passes, before the picture is drawn by unit.
-set units {u_vd_normal u_vd_ta u_ta_detect u_realign u_input u_events u_select u_out_fifo u_regs \
-  u_occ_rclk u_occ_cclk}
 foreach inst [$block getInsts] {
   set unit -
   regexp {^(u_[a-z_]+?)\.} [$inst getName] -> unit

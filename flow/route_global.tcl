@@ -43,6 +43,8 @@ global_route -end_incremental -congestion_report_file $build/5_grt_congestion_ho
 check_placement -verbose
 estimate_parasitics -global_routing
 global_connect
+source flow/spares.tcl
+check_spares global_route
 write_db $build/5_grt.odb
 
 puts "GRT after repair"

@@ -87,8 +87,9 @@ def area(box):
 
 
 class Design:
-    def __init__(self, block):
+    def __init__(self, block, spare_prefix=""):
         self.block = block
+        self.spare_prefix = spare_prefix
         self.dbu = block.getDbUnitsPerMicron()
         self.die = um_box(block.getDieArea(), self.dbu)
         self.core = um_box(block.getCoreArea(), self.dbu)
@@ -346,6 +347,8 @@ def trace_chain(block, index):
 def check_chains(report, design):
     block = design.block
     scan_flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")}
+    # Spare flops for a metal-only ECO stand outside the chains by design.
+    spares = {name for name in scan_flops if design.spare_prefix and name.startswith(design.spare_prefix + "_")}
     chains, faults, chained = [], [], set()
     total = sum(CHAIN_PLAN.values())
     for index in range(total):
@@ -366,9 +369,11 @@ def check_chains(report, design):
     extra = [port for port in (f"scan_in[{total}]", f"scan_out[{total}]") if block.findBTerm(port) is not None]
     report.item("chains/stitched", not faults and not extra and len(chains) == total,
                 "; ".join(faults[:4] + extra) if faults or extra else f"{total} chains from scan_in to scan_out")
-    report.item("chains/every_flop", not scan_flops - chained,
-                f"{len(scan_flops - chained)} scan flops in no chain, as {', '.join(sorted(map(plain, scan_flops - chained))[:3])}"
-                if scan_flops - chained else f"all {len(scan_flops)} scan flops are in a chain")
+    loose = scan_flops - chained - spares
+    report.item("chains/every_flop", not loose,
+                f"{len(loose)} scan flops in no chain, as {', '.join(sorted(map(plain, loose))[:3])}"
+                if loose else f"all {len(scan_flops - spares)} scan flops are in a chain, "
+                f"{len(spares - chained)} spare flops outside them")
     counts = {domain: sum(1 for _, owner, _ in chains if owner == domain) for domain in CHAIN_PLAN}
     report.item("chains/domains", counts == CHAIN_PLAN and len(chains) == total,
                 f"chains by domain {counts} (target {CHAIN_PLAN})")
@@ -520,6 +525,14 @@ def self_test(settings, plan, start, placed):
         expect(f"{plain(flops[1].getName())} of chain 0 clocked by the cclk chain's clock", "chains/stitched",
                foreign_clock, lambda net: (clock.disconnect(), clock.connect(net)))
 
+    # A scan flop outside the chains passes only under the spare prefix.
+    spare = next((inst for inst in block.getInsts() if placed.spare_prefix
+                  and inst.getName().startswith(placed.spare_prefix + "_") and inst.getMaster().getName().startswith("SDF")), None)
+    if spare is not None:
+        def loose_flop():
+            return odb.dbInst_create(block, spare.getMaster(), "check_targets_loose_flop")
+        expect("a scan flop in no chain, not named as a spare", "chains/every_flop", loose_flop, odb.dbInst_destroy)
+
     caught = sum(outcomes)
     print(f"self-test: {caught} of {len(outcomes)} faults caught")
     return caught == len(outcomes)
@@ -531,6 +544,7 @@ def main():
     parser.add_argument("--floorplan", default="build/flow/2_floorplan.odb")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--stitch", default="flow/scan_stitch.tcl")
+    parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--self-test", action="store_true", help="plant deliberate faults and show that each one fails")
     args = parser.parse_args()
     for path in (args.placed, args.floorplan, args.config, args.stitch):
@@ -540,12 +554,35 @@ def main():
     settings, plan = read_settings(args.config), read_chain_plan(args.stitch)
     _, start_block = load(args.floorplan)
     _, placed_block = load(args.placed)
-    start, placed = Design(start_block), Design(placed_block)
+    start, placed = Design(start_block), Design(placed_block, settings.get("SPARE_PREFIX", ""))
     if args.self_test:
         return 0 if self_test(settings, plan, start, placed) else 1
     failed = run(settings, plan, start, placed).failed()
-    print(f"check_targets: {'failed ' + ', '.join(failed) if failed else 'every target met'}")
+    # A miss may stand while signoff/pending lists it as targets/ITEM with its reason. A
+    # listed item that no longer fails must leave the list.
+    listed = read_pending(args.pending)
+    open_items = [name for name in failed if name in listed]
+    failed = [name for name in failed if name not in listed]
+    for name in open_items:
+        print(f"OPEN {name}: listed in {args.pending}: {listed[name]}")
+    for name in sorted(set(listed) - set(open_items)):
+        print(f"FAIL {args.pending}: targets/{name} is listed, but the item does not fail")
+        failed.append(f"pending targets/{name}")
+    summary = "failed " + ", ".join(failed) if failed else "every target met"
+    if open_items and not failed:
+        summary = "every target met but " + ", ".join(open_items) + ", listed as open"
+    print(f"check_targets: {summary}")
     return 1 if failed else 0
+
+
+def read_pending(path):
+    listed = {}
+    if Path(path).is_file():
+        for line in Path(path).read_text().splitlines():
+            words = line.split(None, 1)
+            if words and words[0].startswith("targets/"):
+                listed[words[0][len("targets/"):]] = words[1].strip() if len(words) > 1 else ""
+    return listed
 
 
 if __name__ == "__main__":
