@@ -64,3 +64,67 @@ margin too, but its picture step stopped on an error, because a script that the
 stage reads line by line was edited while it ran; its figures are not used.
 
 Not run here: the clock tree, routing and every extracted figure.
+
+Run trial950-flow: the flow changes on the folded netlist
+---------------------------------------------------------
+
+The three flow changes for the new layout were tried together through the tree and
+the repair after it (``make repair``), on the folded 1.1 netlist and the smaller core
+that the netlist alone would have sized (179.172 x 120.150 um die). The die of release
+1.1 is now held by ``CORE_SIZE``, so these figures show the changes' effect, not the
+2.0 layout's.
+
+``scan_in[31]``. The flow SDC now counts the register chain's scan input from a flop
+of the register domain once the tree is built, as sign-off does in capture. On the
+same tree, placement estimate, FF:
+
+==================  ===============================================  ==============
+SDC                 reference (early arrival at FF)                  hold FF / SS
+==================  ===============================================  ==============
+old, on 4_cts       ``u_realign.word0_q[17]_reg/CLK``, 176.2 ps      +63.0 / +120.6
+new, on 4_cts       ``u_regs.u_port.addr_q[0]_reg/CLK``, 79.5 ps     -33.6 / -30.4
+new, on 4_repair    same                                             +20.7 / +88.0
+==================  ===============================================  ==============
+
+The flow now sees the short path that it missed before (-15.0 ps at FF on flow6,
+mended then only by the ECO stage), and its own hold repair fixes it.
+
+Controller flops. The tree stage reads each domain's func and capture mean arrivals
+and takes delay buffers off the controller flops' chain only while the flops are more
+than half a buffer later than the midpoint. On cclk, capture came 71.3 ps after func;
+one buffer came off, and the flops ended 33.3 ps after the func mean and 38.1 ps
+before the capture mean. On rclk (capture 26.8 ps later) the flops were already
+midway, and nothing came off. The own clock check at SS on the placement estimate,
+skew / insertion in ps:
+
+==================  ===============  ===============  ==========================
+clock and mode      new rule         old rule         release 1.1 (extracted)
+==================  ===============  ===============  ==========================
+rclk func           53.9 / 319.6     53.9             41.0 / 289.0
+rclk capture        53.9 / 346.4     53.9             41.0 / 311.4
+cclk func           35.3 / 190.0     11.1 / 165.8     17.4 / 164.3
+cclk shift          11.2 / 220.7     11.2             17.4 / 218.7
+cclk capture        47.4 / 237.2     79.2             70.8 / 225.0
+==================  ===============  ===============  ==========================
+
+Every figure met 80 ps and 350 ps at SS, TT and FF. cclk capture ended at 47 ps rather
+than 35, because func skew counts from the domain's earliest sink and capture skew
+from its latest, and the estimate's capture delay (71 ps) is larger than the 60 ps
+seen on the extracted 1.1 layout. rclk capture insertion (346.4 ps on the estimate)
+is the tightest figure, 4 ps inside the limit; the extracted figure decides.
+
+Spares. 494 cells in 38 clusters (2 of the 40 grid points fall in the keep-out), all
+present, placed and tied after global placement, placement, the tree and the repair,
+each moved at most 2.75 um by legalization. Removing one on purpose stopped the check:
+
+.. code-block:: text
+
+   SPARES place: 493 of 494 listed cells in place ...
+   SPARES place FAIL spare_12_4 is gone
+
+Every unit's cells lay within 20.3 um of a cluster. Placed WNS was +10.0 ps with and
+without the spares, with the same repair tables; utilization rose by 0.3 points. The
+CI placement check stopped on the 38 spare flops' tied clocks (``check_setup
+-no_clock``), so it now exempts flops named with the spare prefix and no other; with
+the prefix changed it reports all 38 (``CI_CHECK FAIL 38 unclocked register pins,
+spare_37_11/CLK first``).
