@@ -123,16 +123,24 @@ propagates its clocks. The models hold no port delays and no exception that name
 a port, so the chip restates the reset bounds and scan cuts. ``reg_wdata[31]``
 has no arc.
 
-``make views-compare`` times every arc of both models in a small top and flat,
-and fails where a model is better than flat timing by more than 0.01 ps, or where
-an arc exists on one side only. ``make views-compare-bad`` must see it reject the
-model that ``write_timing_model`` gives alone and a setup arc 1 ps short.
+``make views-compare`` times every arc of both models in a small top and flat, at
+the SDC's 4 fF on every output and again at 20 fF, and fails where a model is better
+than flat timing by more than 0.01 ps at either load, or where an arc exists on one
+side only. ``make views-compare-bad`` must see it reject the model that
+``write_timing_model`` gives alone, a setup arc 1 ps short, and a late model whose
+``cb_valid`` arc keeps its 4 fF delay at 20 fF.
 
 .. include:: model_compare.rst
 
-Off 4 fF an output follows the driver's slope without derates, which can be off
-by up to 5% of the delay the load adds. An output loaded well above 4 fF, or an
-input driven slower than the SDC assumes, is timed flat.
+Each output delay table of both models is built from flat timing, with derates, at
+every load point of the table and at the middle of each segment, with the ends moved
+outward by the bend seen there, so that interpolation stays on the safe side. On the
+release 1.1 layout this cost at most 0.42 ps (late) and 1.36 ps (early) at 20 fF, and
+at most 15.8 ps on the early side at 10 fF, next to the 4 fF point of the scan
+outputs, whose flat delay stays level and then rises. Between the sampled points
+the safety is a bound that assumes one bend per segment, not a proof. The output
+transition tables and the clock-tree arcs are as ``write_timing_model`` writes them,
+and an input driven slower than the SDC assumes is timed flat.
 
 Test sequence
 -------------

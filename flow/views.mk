@@ -55,9 +55,10 @@ $(VIEWS)/spef/%.spef: $(VIEWS)/layout.done
 
 # TIMING MODELS
 # A late (max) and an early (min) model per corner. One session times the port
-# arcs flat with the derates and writes the frame of pins and tables; the
-# script fills the frame with the latest arcs into one model and the earliest
-# into the other.
+# arcs flat with the derates, writes the frame of pins and tables, and a late
+# and an early frame whose output tables are timed flat at each load point. The
+# script fills the late frame with the latest arcs and the early frame with the
+# earliest.
 views_spef = $(if $(filter 1,$(VIEWS_EXTRACT)),$(VIEWS)/spef/$(1).spef)
 
 $(VIEWS)/model/%.done: $(VIEWS)/layout.done $(VIEWS_LIB_DIR)/.done $(FLOW_LIB_DIR)/.done $(VIEWS_CONSTRAINTS) \
@@ -69,8 +70,10 @@ $(VIEWS)/model/%.done: $(VIEWS)/layout.done $(VIEWS_LIB_DIR)/.done $(FLOW_LIB_DI
 	touch $@
 
 $(VIEWS)/$(DESIGN_TOP)_%_max.lib $(VIEWS)/$(DESIGN_TOP)_%_min.lib: $(VIEWS)/model/%.done scripts/model_bounds.py
-	python3 scripts/model_bounds.py $(VIEWS)/model/$(DESIGN_TOP)_$*.lib $(VIEWS)/model/ports_$*.tsv \
-	  --library $(DESIGN_TOP)_$* --late $(VIEWS)/$(DESIGN_TOP)_$*_max.lib --early $(VIEWS)/$(DESIGN_TOP)_$*_min.lib
+	python3 scripts/model_bounds.py $(VIEWS)/model/$(DESIGN_TOP)_$*_late.lib $(VIEWS)/model/ports_$*.tsv \
+	  --library $(DESIGN_TOP)_$* --late $(VIEWS)/$(DESIGN_TOP)_$*_max.lib --early /dev/null
+	python3 scripts/model_bounds.py $(VIEWS)/model/$(DESIGN_TOP)_$*_early.lib $(VIEWS)/model/ports_$*.tsv \
+	  --library $(DESIGN_TOP)_$* --late /dev/null --early $(VIEWS)/$(DESIGN_TOP)_$*_min.lib
 
 # MODE CONSTRAINTS
 $(VIEWS)/sdc/%.sdc: $(VIEWS)/layout.done $(FLOW_LIB_DIR)/.done $(VIEWS_CONSTRAINTS) flow/views.tcl
@@ -93,12 +96,14 @@ VIEWS_CHECK       ?= $(B)/views_check
 VIEWS_CHECK_LOADS ?= abstract gds $(foreach c,$(VIEWS_CORNERS),model_$(c)) netlist_logical netlist_power \
                      $(foreach m,$(VIEWS_MODES),sdc_$(m)) $(foreach c,$(VIEWS_CORNERS),spef_$(c))
 VIEWS_COMPARE_CORNERS ?= $(VIEWS_CORNERS)
+VIEWS_COMPARE_LOAD    ?= 20
+export VIEWS_COMPARE_LOAD
 VIEWS_CHECK_RUN = env FLOW_THREADS=1 VIEWS_DIR=$(VIEWS) VIEWS_CHECK_DIR=$(VIEWS_CHECK) VIEWS_DB=$(VIEWS_DB) \
                   $(OPENROAD) -no_init -no_splash -threads 1 -exit
 
 .PHONY: views-check views-check-bad views-compare views-compare-bad model-table clock-table
 
-views_check_corner = $(or $(filter $(VIEWS_CORNERS),$(lastword $(subst _, ,$(1)))),$(LIB_CORNER))
+views_check_corner = $(or $(firstword $(filter $(VIEWS_CORNERS),$(subst _, ,$(1)))),$(LIB_CORNER))
 
 define views_check_load
 $(VIEWS_CHECK)/$(1).pass: FORCE
@@ -114,7 +119,8 @@ $(VIEWS_CHECK)/$(1).pass: FORCE
 	@grep '^VIEWS CHECK $(1) PASS' $(VIEWS_CHECK)/$(1).log
 	@touch $$@
 endef
-$(foreach l,$(VIEWS_CHECK_LOADS) $(foreach c,$(VIEWS_COMPARE_CORNERS),flat_$(c)),$(eval $(call views_check_load,$(l))))
+VIEWS_FLAT_LOADS := $(foreach c,$(VIEWS_COMPARE_CORNERS),flat_$(c) flat_$(c)_$(VIEWS_COMPARE_LOAD))
+$(foreach l,$(VIEWS_CHECK_LOADS) $(VIEWS_FLAT_LOADS),$(eval $(call views_check_load,$(l))))
 
 views-check: $(foreach l,$(VIEWS_CHECK_LOADS),$(VIEWS_CHECK)/$(l).pass)
 	@echo "VIEWS CHECK PASS: $(words $(VIEWS_CHECK_LOADS)) loads of $(VIEWS)"
@@ -165,35 +171,45 @@ views-check-bad:
 
 # MODEL AGAINST FLAT TIMING
 # Every port arc of the late and early models of each corner against flat
-# timing of the layout on the same extraction, one corner per session. The
-# target fails on an arc where the model is better than flat timing, and on an
+# timing of the layout on the same extraction, one corner per session, at the
+# SDC's 4 fF and again with VIEWS_COMPARE_LOAD on every output, flat in a
+# session of its own. The target fails on an arc where the late model is
+# earlier or the early model later than flat timing at either load, and on an
 # arc that only one side has.
-views-compare: $(VIEWS_LIB_DIR)/.done $(foreach c,$(VIEWS_COMPARE_CORNERS),$(VIEWS_CHECK)/model_$(c).pass $(VIEWS_CHECK)/flat_$(c).pass)
-	@python3 scripts/model_compare.py $(VIEWS_CHECK) --corners $(VIEWS_COMPARE_CORNERS) > $(VIEWS_CHECK)/compare.txt; \
+views-compare: $(VIEWS_LIB_DIR)/.done $(foreach c,$(VIEWS_COMPARE_CORNERS),$(VIEWS_CHECK)/model_$(c).pass) \
+               $(foreach l,$(VIEWS_FLAT_LOADS),$(VIEWS_CHECK)/$(l).pass)
+	@python3 scripts/model_compare.py $(VIEWS_CHECK) --corners $(VIEWS_COMPARE_CORNERS) --load $(VIEWS_COMPARE_LOAD) \
+	  > $(VIEWS_CHECK)/compare.txt; \
 	status=$$?; cat $(VIEWS_CHECK)/compare.txt; exit $$status
 
 # The table that the integration notes include, from the tables of the last
-# views-compare (make model-table RUN=flow6).
+# views-compare at both loads (make model-table RUN=flow6).
 MODEL_TABLE ?= doc/model_compare.rst
 model-table:
 	@test -n "$(RUN)" || { echo "model-table: name the run whose layout was compared, as in RUN=flow6"; exit 1; }
-	python3 scripts/model_compare.py $(VIEWS_CHECK) --corners $(VIEWS_COMPARE_CORNERS) --table $(MODEL_TABLE) --run $(RUN)
+	python3 scripts/model_compare.py $(VIEWS_CHECK) --corners $(VIEWS_COMPARE_CORNERS) --load $(VIEWS_COMPARE_LOAD) \
+	  --table $(MODEL_TABLE) --run $(RUN)
 
 # The comparison must reject the model that write_timing_model gives alone,
 # read as both the late and the early model of the slow corner, naming the
-# earliest arc of cb_valid, and a late model whose setup arc at rs_valid (rise)
-# is 1 ps short, naming that arc alone. Both reuse the flat table of the slow
-# corner from the last views-compare.
+# earliest arc of cb_valid; a late model whose setup arc at rs_valid (rise) is
+# 1 ps short, naming that arc alone; and a late model whose cb_valid (rise)
+# delay is flattened to its value at the SDC load, exact at 4 fF and early at
+# the second load, naming that arc at the second load alone. All three reuse
+# the flat tables of the slow corner from the last views-compare.
 VIEWS_COMPARE_BAD := $(VIEWS_CHECK)/compare_bad
 VIEWS_BAD_LIB = $(VIEWS_COMPARE_BAD)/$(1)/views/$(DESIGN_TOP)_$(LIB_CORNER)_$(2).lib
+VIEWS_BAD_FLAT := ports_flat_$(LIB_CORNER).tsv ports_flat_$(LIB_CORNER)_$(VIEWS_COMPARE_LOAD).tsv
 views-compare-bad:
-	@test -s $(VIEWS_CHECK)/ports_flat_$(LIB_CORNER).tsv -a $(VIEWS_CHECK)/flat_$(LIB_CORNER).pass -nt $(VIEWS_DB) \
-	  || { echo "VIEWS COMPARE BAD INPUT FAIL: no flat table of $(VIEWS_DB) at $(LIB_CORNER); run make views-compare first"; exit 1; }
+	@for table in $(VIEWS_BAD_FLAT); do \
+	  test -s $(VIEWS_CHECK)/$$table -a $(VIEWS_CHECK)/$$(basename $$table .tsv | sed 's/^ports_//').pass -nt $(VIEWS_DB) \
+	  || { echo "VIEWS COMPARE BAD INPUT FAIL: no flat table $$table of $(VIEWS_DB); run make views-compare first"; exit 1; }; \
+	done
 	@rm -rf $(VIEWS_COMPARE_BAD)
-	@for case in frame shifted; do \
+	@for case in frame shifted flattened; do \
 	  mkdir -p $(VIEWS_COMPARE_BAD)/$$case/views $(VIEWS_COMPARE_BAD)/$$case/check; \
 	  ln -s $(abspath $(VIEWS))/$(DESIGN_TOP).lef $(VIEWS_COMPARE_BAD)/$$case/views/$(DESIGN_TOP).lef; \
-	  cp $(VIEWS_CHECK)/ports_flat_$(LIB_CORNER).tsv $(VIEWS_COMPARE_BAD)/$$case/check/; \
+	  for table in $(VIEWS_BAD_FLAT); do cp $(VIEWS_CHECK)/$$table $(VIEWS_COMPARE_BAD)/$$case/check/; done; \
 	done
 	@for bound in max min; do \
 	  sed 's/^library ($(DESIGN_TOP)_$(LIB_CORNER))/library ($(DESIGN_TOP)_$(LIB_CORNER)_'$$bound')/' \
@@ -208,26 +224,42 @@ views-compare-bad:
 	  { print } END { if (shifted != 1) exit 1 }' \
 	  $(VIEWS)/$(DESIGN_TOP)_$(LIB_CORNER)_max.lib > $(call VIEWS_BAD_LIB,shifted,max) \
 	  || { echo "VIEWS COMPARE BAD INPUT FAIL: no setup arc at rs_valid to shift"; exit 1; }
+	@cp $(VIEWS)/$(DESIGN_TOP)_$(LIB_CORNER)_min.lib $(call VIEWS_BAD_LIB,flattened,min)
+	@value=$$(awk -F '\t' '$$2 == "cb_valid" && $$3 == "cclk" && $$4 == "latest" && $$5 == "rise" { print $$7 }' \
+	  $(VIEWS_CHECK)/ports_flat_$(LIB_CORNER).tsv); \
+	awk -v value="$$value" '/^ *pin\(/ { port = ($$0 ~ /"cb_valid"/) } \
+	  port && /related_pin : "cclk"/ { clock = 1 } \
+	  port && clock && /cell_rise\(/ { rise = 1 } \
+	  rise && /values\(/ { match($$0, /"[^"]*"/); count = split(substr($$0, RSTART + 1, RLENGTH - 2), points, ","); \
+	    line = value; for (i = 2; i <= count; i++) line = line ", " value; \
+	    sub(/"[^"]*"/, "\"" line "\""); clock = rise = 0; flattened++ } \
+	  { print } END { if (value == "" || flattened != 1) exit 1 }' \
+	  $(VIEWS)/$(DESIGN_TOP)_$(LIB_CORNER)_max.lib > $(call VIEWS_BAD_LIB,flattened,max) \
+	  || { echo "VIEWS COMPARE BAD INPUT FAIL: no latest rise delay of cb_valid to flatten"; exit 1; }
 	@status=0; \
-	for case in frame shifted; do \
+	for case in frame shifted flattened; do \
 	  $(MAKE) --no-print-directory VIEWS=$(VIEWS_COMPARE_BAD)/$$case/views VIEWS_CHECK=$(VIEWS_COMPARE_BAD)/$$case/check \
 	    $(VIEWS_COMPARE_BAD)/$$case/check/model_$(LIB_CORNER).pass > $(VIEWS_COMPARE_BAD)/$$case.log 2>&1 \
 	    || { echo "VIEWS COMPARE BAD INPUT FAIL: the $$case model did not load"; status=1; continue; }; \
 	  if python3 scripts/model_compare.py $(VIEWS_COMPARE_BAD)/$$case/check --corners $(LIB_CORNER) \
-	      > $(VIEWS_COMPARE_BAD)/$$case.txt 2>&1; then \
+	      --load $(VIEWS_COMPARE_LOAD) > $(VIEWS_COMPARE_BAD)/$$case.txt 2>&1; then \
 	    echo "VIEWS COMPARE BAD INPUT FAIL: the $$case model was accepted"; status=1; \
 	  else grep -E "^MODEL COMPARE FAIL" $(VIEWS_COMPARE_BAD)/$$case.txt; fi; \
 	done; \
 	grep -q "^MODEL UNSAFE $(LIB_CORNER) cb_valid cclk earliest" $(VIEWS_COMPARE_BAD)/frame.txt \
 	  || { echo "VIEWS COMPARE BAD INPUT FAIL: the earliest arc of cb_valid not named"; status=1; }; \
 	test "$$(grep -c '^MODEL UNSAFE' $(VIEWS_COMPARE_BAD)/shifted.txt)" = 1 \
-	  && grep -q "^MODEL UNSAFE $(LIB_CORNER) rs_valid rclk setup rise" $(VIEWS_COMPARE_BAD)/shifted.txt \
+	  && grep -q "^MODEL UNSAFE $(LIB_CORNER) rs_valid rclk setup rise:" $(VIEWS_COMPARE_BAD)/shifted.txt \
 	  || { echo "VIEWS COMPARE BAD INPUT FAIL: the shifted arc not named alone"; status=1; }; \
+	test "$$(grep -c '^MODEL UNSAFE' $(VIEWS_COMPARE_BAD)/flattened.txt)" = 1 \
+	  && grep -q "^MODEL UNSAFE $(LIB_CORNER) cb_valid cclk latest rise at $(VIEWS_COMPARE_LOAD) fF:" $(VIEWS_COMPARE_BAD)/flattened.txt \
+	  || { echo "VIEWS COMPARE BAD INPUT FAIL: the flattened arc not named alone at $(VIEWS_COMPARE_LOAD) fF"; status=1; }; \
 	if [ $$status -eq 0 ]; then \
 	  echo "frame: $$(grep -c '^MODEL UNSAFE' $(VIEWS_COMPARE_BAD)/frame.txt) unsafe arcs, among them"; \
 	  grep -h "^MODEL UNSAFE $(LIB_CORNER) cb_valid cclk earliest" $(VIEWS_COMPARE_BAD)/frame.txt; \
 	  echo "shifted:"; grep -h "^MODEL UNSAFE" $(VIEWS_COMPARE_BAD)/shifted.txt; \
-	  echo "VIEWS COMPARE BAD INPUT PASS: the frame model and the shifted setup arc rejected"; fi; \
+	  echo "flattened:"; grep -h "^MODEL UNSAFE" $(VIEWS_COMPARE_BAD)/flattened.txt; \
+	  echo "VIEWS COMPARE BAD INPUT PASS: the frame model, the shifted setup arc and the flattened load slope rejected"; fi; \
 	exit $$status
 
 # CLOCK TABLE

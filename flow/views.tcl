@@ -73,9 +73,10 @@ if {$step eq "layout"} {
 # One corner per session: with several corners loaded, the fast model takes
 # the slow clock-to-output. write_timing_model gives the pins, the arcs and the
 # load tables of the outputs, but it times without the derates and takes every
-# clock-to-output from the latest path. Its file is therefore only the frame
-# that scripts/model_bounds.py fills with the port arcs timed here, derates
-# included, into a late and an early model.
+# clock-to-output from the latest path. Its file is therefore only the frame.
+# The outputs' load tables of a late and an early frame are timed flat here,
+# and scripts/model_bounds.py fills each frame with the port arcs timed here,
+# derates included, into the late and the early model.
 if {$step eq "model"} {
   set corner $::env(VIEWS_CORNER)
   load_db $odb
@@ -87,7 +88,10 @@ if {$step eq "model"} {
   file mkdir $out/model
   write_timing_model -library_name ${top}_$corner -cell_name $top $out/model/${top}_$corner.lib
   set arcs [write_port_arcs $out/model/ports_$corner.tsv flat]
-  puts "VIEWS model $corner: $out/model/${top}_$corner.lib, $arcs port arcs, parasitics $parasitics"
+  set tables [write_load_frames $out/model/${top}_$corner.lib $out/model/ports_$corner.tsv \
+    $out/model/${top}_${corner}_late.lib $out/model/${top}_${corner}_early.lib]
+  puts "VIEWS model $corner: $out/model/${top}_$corner.lib, $arcs port arcs, $tables output tables timed flat\
+    at each load point, parasitics $parasitics"
 }
 
 # MODE CONSTRAINTS

@@ -157,8 +157,11 @@ if {[regexp {^model_(\w+)$} $load -> corner]} {
   set_propagated_clock [all_clocks]
   set_load 4 [all_outputs]
   set arcs [write_port_arcs $work/ports_model_$corner.tsv model]
+  set second $::env(VIEWS_COMPARE_LOAD)
+  set_load $second [all_outputs]
+  set output_arcs [write_port_arcs $work/ports_model_${corner}_$second.tsv model outputs]
   pass "[join $libraries { and }] linked in ${top}_top, [llength $lef_pins] pins as in the abstract\
-    (the models add [join [lsort $extra] ,] as inputs), $arcs port arcs timed"
+    (the models add [join [lsort $extra] ,] as inputs), $arcs port arcs timed at 4 fF, $output_arcs output arcs at $second fF"
 }
 
 # NETLISTS
@@ -269,12 +272,19 @@ if {[regexp {^spef_(\w+)$} $load -> corner]} {
 
 # FLAT TIMING OF THE PORTS
 # The same layout and extraction as the models of this corner, with the SDC
-# read as for the models.
-if {[regexp {^flat_(\w+)$} $load -> corner]} {
+# read as for the models. A second load on every output (flat_SS_20) gets a
+# session of its own and times the outputs alone.
+if {[regexp {^flat_([A-Za-z]+)(?:_([0-9.]+))?$} $load -> corner second]} {
   load_db $::env(VIEWS_DB)
   read_spef_file [view spef/$corner.spef]
   read_model_sdc $::env(VIEWS_MODEL_SDC) $::env(VIEWS_CLOCK_PORTS)
   set_propagated_clock [all_clocks]
-  set arcs [write_port_arcs $work/ports_flat_$corner.tsv flat]
-  pass "$::env(VIEWS_DB) with spef/$corner.spef, $arcs port arcs timed"
+  if {$second eq ""} {
+    set arcs [write_port_arcs $work/ports_flat_$corner.tsv flat]
+    pass "$::env(VIEWS_DB) with spef/$corner.spef, $arcs port arcs timed"
+  } else {
+    set_load $second [all_outputs]
+    set arcs [write_port_arcs $work/ports_flat_${corner}_$second.tsv flat outputs]
+    pass "$::env(VIEWS_DB) with spef/$corner.spef, $arcs output arcs timed at $second fF"
+  }
 }

@@ -211,3 +211,46 @@ own message:
 
 ``scripts/model_compare.py`` only reports the differences between the model and flat
 timing; it judges nothing, and it was not run on a bad input.
+
+views20: the models at a second load
+------------------------------------
+
+Release 2.0 asks that the output arcs of both Liberty models be safe across the load
+range, and that ``make views-compare`` judge a second load. The comparison now times
+every output at 20 fF as well as at the SDC's 4 fF, flat and through each model, one
+corner per session, and fails on the unsafe side at either load. It was first run on
+the release 1.1 layout (``9_function_eco``) with the views that the unchanged flow
+writes:
+
+==========  ========  ======================================================
+load        arcs      unsafe
+==========  ========  ======================================================
+4 fF        2,106     0
+20 fF       924       832: late model earlier than flat on 370 (worst 2.10 ps,
+                      SS), early model later than flat on all 462 (worst
+                      15.21 ps, SS ``scan_out[7]`` earliest rise)
+==========  ========  ======================================================
+
+Each output delay table is now built from flat timing with derates at its load points
+(less the pin's capacitance), with the SDC point exact, and each segment is also timed
+at its middle; both ends move outward by the bend found there. Flat delay is not smooth
+in load on some scan outputs: it stays level up to 8 to 19 fF and then rises, and
+without the middle samples 4 SS scan arcs stayed 0.02 ps optimistic at 20 fF. The cause
+of the level stretch was not found. On the same layout:
+
+==========  ========  ======  ========================  ========================
+load        arcs      unsafe  late minus flat           flat minus early
+==========  ========  ======  ========================  ========================
+4 fF        2,106     0       0 (exact)                 0 (exact)
+20 fF       924       0       0.01 to 0.42 ps           0.00 to 1.36 ps
+==========  ========  ======  ========================  ========================
+
+Spot runs at SS passed at 10 and 40 fF too; at 10 fF the early model is up to 15.8 ps
+earlier than flat on ``scan_out[10]`` to ``[13]``. The new bad input, a late model whose
+``cb_valid`` arc keeps its 4 fF delay, is rejected alone::
+
+   MODEL UNSAFE SS cb_valid cclk latest rise at 20 fF: model 466.31, flat 520.41, 54.10 ps better than flat
+
+The two earlier bad inputs are still rejected. The model sessions take 252 to 337 s a
+corner, against 254 to 272 s before. Not run here: views-check, its bad inputs and TT or
+FF at loads other than 4 and 20 fF.

@@ -280,10 +280,13 @@ signoff/pending is empty. Left open or noticed:
   edges. The bench's `reset_all` catches it with a reset inside a paused sector
   (runs/bench_tests.rst). No run fails when the fix of review finding R4 (the first
   realignment beats zeroed after a reset) is removed; doc/design_review.rst says so.
-- The late and early Liberty models equal flat timing at the SDC's 4 fF load and
-  BUFx4 driver only. Off that load an output follows the driver's slope without
-  derates, and the clock-tree arcs stay as `write_timing_model` writes them, so a chip
-  that loads an output well above 4 fF times it flat (doc/integration.rst).
+- The late and early Liberty models equal flat timing at the SDC's 4 fF load and are
+  safe at 20 fF, where `make views-compare` now judges them too (on the 1.1 layout,
+  0 of 924 output arcs unsafe, at most 0.42 ps late and 1.36 ps early of pessimism).
+  Between the table's points the safety rests on sampled segments, not a proof, and
+  the output transition tables and the clock-tree arcs stay as `write_timing_model`
+  writes them. An input driven slower than the SDC's BUFx4 is timed flat
+  (doc/integration.rst).
 - Sign-off counts the SRAMs' power twice: it adds the requirements' 17.2 mW to the
   38.6 mW that the kit's SRAM views already give the same instances (doc/integration.rst,
   section Power). The static drop check passes at the higher figure, so nothing fails,
