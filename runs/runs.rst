@@ -333,3 +333,22 @@ the tree they use ideal clocks. Each name has a record beside this file.
      - 10,188.8 synthesized (49,591 cells, +2.0%)
      - unit benches, planted faults, bench, coverage and mutants pass; synthesis keeps
        all 778 copy flops; record in runs/rtl950.rst
+   * - views20
+     - views of the 1.1 layout, compared with flat timing at 4 and 20 fF
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not changed
+     - output delay tables built from flat timing at each load point; 0 of 924 arcs
+       unsafe at 20 fF (832 before); record in runs/handoff.rst
+   * - pass1-place
+     - 2.0 RTL, spares, held die, placement stage of the first full pass
+     - +9.7 / 0 placed, ideal clocks, every mode (bounds +38.2)
+     - +27.9
+     - not run
+     - not run
+     - not run
+     - 10,889 incl. macros (47,158 cells, 0.5% SLVT), 52.7% of the usable core at start
+     - inside the trial bound on the 2.0 netlist; record in runs/trial950.rst

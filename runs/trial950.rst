@@ -128,3 +128,32 @@ CI placement check stopped on the 38 spare flops' tied clocks (``check_setup
 -no_clock``), so it now exempts flops named with the spare prefix and no other; with
 the prefix changed it reports all 38 (``CI_CHECK FAIL 38 unclocked register pins,
 spare_37_11/CLK first``).
+
+Run pass1-place: the 2.0 RTL on the held die
+--------------------------------------------
+
+The first full pass (``pass1``, a clone of commit 355b137) places the 2.0 RTL with
+its register copies, the spares and the flow changes on the die of release 1.1. The
+floorplan reports the utilization that the held core gives::
+
+   FLOORPLAN planned core 178.200 x 118.800 um at 53%
+   FLOORPLAN core fixed at 178.632 x 119.070 um, 52.7% of the usable core
+
+Before repair the worst endpoint was the register read data on the request-word bound
+(-499.8 ps, 1,195 endpoints); the repair inserted 358 buffers and resized 373 cells,
+285 of them to another Vt. Placed timing with the mode SDCs, ideal clocks, 5% OCV and
+31.6 ps uncertainty:
+
+========  =========  =========  ==========================
+mode      rclk WNS   cclk WNS   set_max_delay bounds
+========  =========  =========  ==========================
+func      +9.7       +27.9      +38.2
+capture   +9.7       +27.9      +38.2
+shift     (sclk +3,565.9)       +853.2
+========  =========  =========  ==========================
+
+The trial bound (-53 ps) holds in every mode, and no endpoint fails. The endpoints at
+the repair's margin are now the TA detector's metric copies
+(``u_vd_ta.u_acs.g_bfly[0].u_bfly.pm_copy_q[103]`` +10.1 ps); the traceback and the
+branch-metric unit no longer lead. The placed block has 47,158 cells besides taps and
+macros, 233 of them SLVT (0.5%) before the tree.
