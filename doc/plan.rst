@@ -434,7 +434,11 @@ Floorplan
 The macros total 4,092 um2 (8 x 361.2, 2 x 375.1, 4 x 87.8, 1 x 102.1). The die is sized
 at 53% utilization of the usable core (the core less the 40 x 40 um PLL keep-out, where
 nothing is placed) and a width 1.5 times the height; the outline is fixed from the
-trial synthesis area and stated in :doc:`integration`. Data flows from west to east:
+trial synthesis area and stated in :doc:`integration`. Release 2.0 keeps that die, which
+the chip floorplan holds (``CORE_SIZE``). Its netlist fills 52.72% of the usable core at
+floorplan, against the 53% that sized the die for release 1.0; a core sized afresh
+would be one row lower. The miss stands in the open items. Data flows from west to
+east:
 
 * West strip: input registers at the pins, the TA detector and the two realignment
   banks, upright with their pins toward the logic.
