@@ -3,12 +3,45 @@ Integration notes
 
 Lakina-RCD is one flat hard block, ``lakina_rcd``, that sits between the equalizer and
 the sector decoder. These notes give the chip integrator what the block needs at its
-edge, for release 1.1. Release 1.1 is the release 1.0 layout (run ``flow6``, the frozen
+edge. Release 2.0, the 950 MHz speed grade, comes first with what differs for the chip;
+the sections after it give release 1.1. Release 1.1 is the release 1.0 layout (run ``flow6``, the frozen
 RTL of commit e549414, routed and repaired by its ECO stage) with the functional ECO of
 run ``eco11b``, ``build/r1.1/flow/9_function_eco``. Figures come from that layout and
 from the sign-off run inside its ``make signoff`` (``signoff-eco11b``, SIGNOFF PASS), both
 recorded in runs/, unless a figure names another run. The boundary figures below that
 name ``flow6`` were not measured again; the tree and the pins are those of release 1.0.
+
+Release 2.0
+-----------
+
+Release 2.0 is the block for the 950 MHz recording zone. Function, ports and register
+map are those of release 1.1, and the outline, the keep-out, the pins and their sides
+are unchanged, so a chip floorplan that holds release 1.1 takes it as it is. It is a
+new place and route, so every view changes and must be loaded again. What differs for
+the chip:
+
+* Clocks: rclk runs at up to 950 MHz (1,052.6 ps, 31.6 ps setup uncertainty). The port
+  budgets are as before and count from the new layout's mean arrivals. The tree is
+  new, so the insertion and skew below are this layout's.
+* Timing models: a late and an early model per corner as in release 1.1, now safe at
+  20 fF on every output as well as at the SDC's 4 fF (section Timing model against
+  flat timing).
+* Power and drop: 85.8 mW of workload power at TT (79.2 mW on release 1.1), with the
+  SRAMs counted as in section Power. The block's own static drop is 1.70% on VDD
+  (11.9 mV) and 1.36% on VSS, so of the 2% per rail the chip may drop at most 0.30% on
+  VDD and 0.64% on VSS up to the M9 straps, less than the 0.44% and 0.76% that release
+  1.1 left (``signoff-rc20``).
+* Spare cells: 494 spares in 38 clusters on a 21.6 um grid (in each, two NAND2, two
+  NOR2, two INV, a BUF, AOI22, OAI22, AO22, XOR2 and an SDFH scan flop, with one TIELO
+  holding every input), outside the scan chains. The flow lists them with their
+  places in ``build/flow/spares.txt``. A metal-only ECO clears dont_touch on a spare
+  and its tie net, reconnects its pins, and hangs a spare flop's clock on the nearest
+  leaf of its domain. The chip sees no pin or function of them.
+
+The figures in the sections below are those of release 1.1 until the release 2.0
+hand-off measures them on the 2.0 layout (run ``rc20``): the mean clock arrivals, the
+clock table, the model comparison and the boundary tables. The sign-off run of the 2.0
+layout gives these clock arrivals at SS in func: rclk 266 ps, cclk 149 ps, regclk 74 ps.
 
 Release 1.1
 -----------

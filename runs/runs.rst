@@ -352,3 +352,23 @@ the tree they use ideal clocks. Each name has a record beside this file.
      - not run
      - 10,889 incl. macros (47,158 cells, 0.5% SLVT), 52.7% of the usable core at start
      - inside the trial bound on the 2.0 netlist; record in runs/trial950.rst
+   * - rc20
+     - clone of 8276153, one ``make signoff SIGNOFF_ARGS=--record``: synthesis to the ECO
+       on the extraction, route and GDS
+     - +21.4 on 6_final's extraction (flow SDC), before the ECO
+     - +45.2
+     - met at SS; -0.5 at FF inside the flow's margins, 27 buffers
+     - 0
+     - 0 router markers (route and ECO route)
+     - 7,079.7 (50,508 placed cells)
+     - the 2.0 layout; record in runs/rc20.rst
+   * - signoff-rc20
+     - the sign-off command on rc20's ``build/flow/7_eco``, recording the
+       ``lakina_rcd_950`` figures
+     - +20.6 / 0
+     - met
+     - +3.3 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 7,079.7 (50,508 placed cells)
+     - **SIGNOFF PASS lakina_rcd_950**, 28 passed; record in runs/rc20.rst

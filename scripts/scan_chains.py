@@ -145,7 +145,7 @@ def read_netlist(path, top):
     return cells
 
 
-def check_netlist(path, top, chains, flops, seen, roots, excluded, errors):
+def check_netlist(path, top, chains, flops, seen, roots, excluded, errors, spares=""):
     cells = read_netlist(path, top)
     drivers = {}
     for name, (cell, pins) in cells.items():
@@ -185,7 +185,17 @@ def check_netlist(path, top, chains, flops, seen, roots, excluded, errors):
 
     netlist_scan = {name for name, (cell, _) in cells.items() if SCAN_FLOP.match(cell)}
     netlist_flops = {name for name, (cell, _) in cells.items() if FLOP.match(cell)}
+    # Spare flops stand outside the chains until an ECO uses one, with every input tied
+    # to their cluster's tie net.
+    tie = re.compile(rf"^{re.escape(spares)}_\d+_low$") if spares else None
     for name in sorted(netlist_scan - set(seen)):
+        cell, pins = cells[name]
+        if tie and name.startswith(spares + "_"):
+            loose = [pin for pin in ("CLK", "D", "SE", "SI") if not tie.match(pins.get(pin, ""))]
+            if not loose:
+                continue
+            errors.append(f"spare scan flop {name} is in no chain and has {', '.join(loose)} untied")
+            continue
         errors.append(f"netlist scan flop {name} is in no chain")
     for name in sorted(set(seen) - netlist_scan):
         errors.append(f"chain flop {name} is not a scan flop in the netlist")
@@ -261,6 +271,7 @@ def main():
     parser.add_argument("--netlist", help="scan-inserted Verilog netlist to check against")
     parser.add_argument("--top", default="lakina_rcd")
     parser.add_argument("--excluded", help="scan_excluded.txt from flow/scan_swap.tcl")
+    parser.add_argument("--spares", default="spare", help="instance prefix of the spare cells (SPARE_PREFIX)")
     parser.add_argument("--roots", default="rclk=u_occ_rclk,cclk=u_occ_cclk,regclk=u_regclk_mux",
                         help="domain clock roots by instance prefix")
     args = parser.parse_args()
@@ -273,7 +284,7 @@ def main():
     seen = check_report(chains, flops, plan, args.spread, errors)
     excluded = read_excluded(args.excluded, errors) if args.excluded else None
     if args.netlist:
-        check_netlist(args.netlist, args.top, chains, flops, seen, roots, excluded, errors)
+        check_netlist(args.netlist, args.top, chains, flops, seen, roots, excluded, errors, args.spares)
 
     print(f"chains: {len(chains)}, scan flops: {len(seen)}")
     for error in errors[:200]:

@@ -1,0 +1,80 @@
+rc20: the 2.0 layout, make signoff from a clean clone
+====================================================
+
+The first whole build of release 2.0: a clone of commit 8276153 beside the locked
+limits, with an empty HOME, and one uninterrupted call of ``make signoff
+SIGNOFF_ARGS=--record``. The commits after 8276153 change documents only. A first
+clone of commit 355b137 (``pass1``), whose stage inputs are the same, ran beside it up
+to the detailed route and was stopped; its databases through ``4_repair`` were byte
+for byte those of this run, which also shows that the stages repeat at their thread
+counts.
+
+Stages
+------
+
+=======================  ==========  ==============================================
+stage                    time        result
+=======================  ==========  ==============================================
+synthesis                174 s       49,591 cells, 778 copy flops kept
+floorplan, power grid    37 s        die of release 1.1, 52.72% of the usable core
+global placement         256 s       494 spares in 38 clusters
+placement                202 s       +9.7 ps rclk, ideal clocks, 5% OCV (pass1-place)
+clock tree               120 s       controller flops midway (below)
+repair after the tree    496 s       1,941 hold buffers; setup met at its 15 ps margin
+global route             598 s       0 overflow, 353,518 um; 124 hold buffers
+detailed route           3,602 s     14,447, 1,911, 1,120, 15, 1, 1, 0 markers
+fill                     46 s        every spare in place and tied
+ECO on the extraction    217 s       27 hold buffers, 1 slew buffer
+ECO route                2,600 s     2,122, 263, 145, 1, 0 markers, one attempt
+=======================  ==========  ==============================================
+
+The tree stage lined the controllers' own flops up between their domain's arrivals::
+
+   CTS u_occ_rclk: 1 delay buffers taken off its own flops' chain, 14 left, flops 11.9 ps after the domain's func mean and 14.9 ps before its capture mean
+   CTS u_occ_cclk: 2 delay buffers taken off its own flops' chain, 7 left, flops 34.7 ps after the domain's func mean and 39.7 ps before its capture mean
+
+On the sign-off command's extraction of the routed and filled layout (``6_final``),
+the ECO stage read, with the flow SDC and 5% OCV: rclk +21.4 ps at SS (the TA
+detector's metric copy ``u_vd_ta.u_acs.g_bfly[1].u_bfly.pm_copy_q[1]``), the
+request-word bound +20.6 ps against the flow's 1,027.6 ps, cclk +45.2 ps, and hold met
+at SS. At FF, two hold endpoints were inside the flow's margins (-0.1 and -0.5 ps);
+the stage added 27 hold buffers and one for slew. ``scan_in[31]`` counted from
+``u_regs.u_port.reg_rdata_q[27]_reg/CLK``, a flop of the register domain.
+
+Every stage from global placement on found all 494 spares in place and tied, moved by
+legalization at most 2.16 um. The cells of every unit lie within 20.6 um of a cluster.
+
+Sign-off
+--------
+
+``signoff run signoff/lakina_rcd_950.toml -D flow=build/flow -D layout=build/flow/7_eco
+-j 8 --record`` inside the same make call (``signoff-rc20``):
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 441 s
+   PASS  electrical   19 of 19 items passed, 434 s
+   PASS  ir           2 of 2 items passed, 1272 s
+   PASS  drc          3 of 3 items passed, 1298 s
+   PASS  mutants      2 of 2 items passed, 1410 s
+   SIGNOFF PASS lakina_rcd_950: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+================================  ==========================================================
+figure                            ``signoff-rc20``
+================================  ==========================================================
+setup, func and capture, SS       +20.6 ps, ``u_vd_ta.u_acs.g_bfly[1].u_bfly.pm_copy_q[28]``
+                                  to ``pm_copy_q[10]``
+setup, func TT / FF               +221.5 / +320.0 ps (``cb_ready`` to the FIFO read side)
+hold, SS / TT / FF                +20.7 / +9.6 / +3.3 ps, the same in every mode
+recovery, every mode, SS          +907.0 ps
+slew, capacitance                 0 pins over; worst 282.4 ps (SS), 18.8 fF (FF)
+static drop                       1.70% VDD (11.9 mV), 1.36% VSS (9.5 mV)
+workload power                    85.8 mW at TT (59.97 mW of it in the SRAMs)
+placed cells, cell area           50,508, 7,079.7 um2, 52.9% of the usable core
+wire length                       271,130 um, 0 router markers, 0 DRC markers
+mutants, coverage                 28 of 30 and 19 of 20; 100% of lines and branches
+================================  ==========================================================
+
+The plan's ACS budget expected about +30 ps on the loop before the flow's margin; the
+extracted loop ended at +20.6 ps, the TA detector's, as review finding F7 expected.
+The plan's power and drop estimates (86.6 mW, 1.71%) came within 1%.
