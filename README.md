@@ -5,41 +5,136 @@ equalized 8-bit samples per read clock, marks thermal-asperity regions from a
 baseline-shift detector, decodes every sample with two radix-4 Viterbi detectors (16
 states on the normal target, 8 on a 1-D^2 filtered target), takes each bit from one
 detector or the other by its mark, and hands bytes with a per-byte TA flag to the sector
-decoder on the controller clock. It is one flat ASAP7 block, `lakina_rcd`, for 850 MHz
-rclk at SS (0.63 V, 100 C), with 15 SRAMs and three clock modes (functional, scan shift,
-at-speed capture) on one layout and one clock tree. Release 1.1 adds the register
-`TA_BYTES`, the count of TA-flagged bytes in the last sector, for the drive firmware's
-defect log, as a functional ECO on the release 1.0 layout. Release 2.0, in work on this
-branch, is the 950 MHz rclk speed grade: the 1.1 function on the same die, placed and
-routed again.
+decoder on the controller clock. It is one flat ASAP7 block, `lakina_rcd`, with 15 SRAMs
+and three clock modes (functional, scan shift, at-speed capture) on one layout and one
+clock tree. Release 2.0 is the speed grade for the fastest recording zone: rclk at
+950 MHz at SS (0.63 V, 100 C), with the function and register map of release 1.1
+(`ID` reads 0x52434402), placed and routed again on the same die, keep-out and pin
+sides. Releases 1.0 and 1.1 (850 MHz) stay buildable from their commits.
 
-![release 1.1 layout by unit](runs/eco11b_units.png)
+![release 2.0 layout by unit](runs/rc20_units.png)
 
-The routed layout of release 1.1 (run `eco11b`, 180.8 x 121.2 um die), cells coloured by
-unit, with the cells that the ECO added in red: the normal detector's survivor banks
-along the north edge and the TA detector's along the south, the realignment banks on
-the west edge where the samples enter, the reversal buffers and the output FIFO east of
-the middle, and the PLL keep-out in the north-east corner. The ECO's gates lie between the
-two detector arrays, beside the target tables whose entries the read data selects, and
-at the south-east beside the register file and the FIFO. At commit c7be181, `make picture
-FINAL=build/r1.1/flow/9_function_eco PICTURE_ADDED="build/r1.1/flow/eco_changes.txt
-build/r1.1/flow/9_function_eco_changes.txt"` draws it.
+The routed layout of release 2.0 (run `rc20`, 180.8 x 121.2 um die, as release 1.1),
+cells coloured by unit: the normal detector's survivor banks along the north edge and
+the TA detector's along the south, the realignment banks on the west edge where the
+samples enter, the reversal buffers and the output FIFO east of the middle, and the
+PLL keep-out in the north-east corner. The grey dashes on a regular grid are the 38
+clusters of spare cells. `make picture` draws it from `build/flow/7_eco`. The release
+1.1 layout is pictured in runs/eco11b_units.png.
 
 ## Status
 
-**Release 2.0 (950 MHz rclk) is in work and not signed off.** The release 1.1 patches
-are folded into rtl/, tb/, model/ and tests/, which now equal release 1.1's function
-and bench. The constraints, the design description and the sign-off configuration
-(`signoff/lakina_rcd_950.toml`, level `lakina_rcd_950`) are at 950 MHz. The layout is
-not built yet. The 1.1 bench, its coverage and the mutants pass on the folded RTL at
-1.0526 ns (`fold-950`, runs/runs.rst).
+**Release 2.0 (950 MHz rclk) gives SIGNOFF PASS lakina_rcd_950: 28 passed** in func,
+shift and capture at SS, TT and FF with extracted parasitics (`signoff-rc20`). A clone
+of commit 8276153 with the locked limits beside it and an empty HOME built the layout
+from committed files and signed it off in one uninterrupted `make signoff
+SIGNOFF_ARGS=--record` (run `rc20`, runs/rc20.rst), which wrote the `lakina_rcd_950`
+rows of runs/signoff.csv. The later commits change documents, records and the scan
+chain script of the own checks. Not applicable in that run: frozen (no [frozen]
+table), antenna, rebuilt, levels, faults and record (the run recorded).
 
-**Release 1.1 is signed off** at commit c7be181, and release 1.0 at commit 71ff1b5.
+Release 2.0 is not yet released, and the design is not signed off as a whole: the
+`rc20` make call ends failed on one own check's bad-input run, and `signoff run
+signoff/lakina_rcd_950.toml --release` has not been run. In that make call the views
+and their loading check with its bad inputs passed (`VIEWS CHECK PASS: 13 loads`); the
+model comparison at 4 and 20 fF was still running when these records were written. The
+own checks, run on the same layout beside it, passed but one: the scan shift through
+all 32 chains (5,622 flops), both clock controllers' 20 handoffs at 950 MHz with their
+bad inputs, the four-state run, the clock check (skew, insertion and clock-pin slew in
+every clock, mode and corner, 0 misses, bad inputs caught), the SLVT share (1.7%) and
+the targets with their self-test. The scan check's bad-input run stopped on its good
+input, because the chain script did not know the spare flops, which stand outside the
+chains by design. The script now takes tied spares (commit b4aac12), and the same run
+with it on `rc20`'s netlist rejected 4 of 4 bad inputs. One own-check item stands open
+in signoff/pending: the start utilization on the held die (52.72% against 53%, section
+Open items). The next step is the release: `make signoff` again from a clean clone of
+the final commit, then `--release`.
+
+Release 1.1 is signed off at commit c7be181, and release 1.0 at commit 71ff1b5.
 `make signoff-r1.1` and `make signoff-r1.0` unpack each commit into
 `build/release/r1.1` or `build/release/r1.0` and run that commit's own `make signoff`
-there, with its own limits, bench and runs/signoff.csv (none of them run yet from this
-commit). The rest of this section and the tables below describe release 1.1 as signed off. In a clean clone with the locked limits beside it, make
-rebuilt the release 1.0 layout byte for byte from committed files (`rebuild-1.0`).
+there, with its own limits, bench and runs/signoff.csv (not run from this commit).
+
+## Release 2.0
+
+Release 2.0 is a new place and route of the 1.1 function for rclk at 950 MHz (period
+1,052.6 ps, 31.6 ps setup uncertainty), level `lakina_rcd_950`
+(`signoff/lakina_rcd_950.toml`, limits in `signoff/lakina_rcd_950.limits.toml`, its own
+rows in runs/signoff.csv). cclk, regclk, sclk, the port budgets, static drop, layers and
+the die are as in release 1.1. The release 1.1 patches are folded into the sources, and
+the top-level bench is the locked release 1.1 bench at 1.0526 ns. The plan for 950 MHz
+is in doc/plan.rst, and its review findings are rows F1 to F9 of doc/design_review.rst.
+
+What changed, each for this release:
+
+- RTL (runs/rtl950.rst): the traceback selects its bank words ahead of the output
+  register; the branch-metric filters are held in copies, each loading at most 8 error
+  entries, and the saturated magnitude takes `y - g` or `g - y` by sign instead of a
+  serial increment; every path metric is held twice, each copy loading two of the
+  four successors' adders. Synthesis keeps the 778 copy flops and stops if any were
+  merged.
+- Vt: setup repair may swap data-path cells to SLVT from placement on, and the
+  placement stage repairs with sign-off's 5% derates. The clock tree, its gates and the
+  controller cells stay SLVT; hold buffers stay LVT and RVT.
+- Floorplan: the die of release 1.1 is held (`CORE_SIZE`); 494 spare cells in 38
+  clusters on a 21.6 um grid, inputs tied, outside the scan chains, checked by every
+  stage and listed in `build/flow/spares.txt`.
+- Clock tree: each controller's flops are lined up midway between their domain's func
+  and capture arrivals.
+- Flow SDC: `scan_in[31]` counts from the register domain's arrival, as in capture.
+- Views: both Liberty models are built from flat timing at every load point of their
+  output tables, and `make views-compare` judges 4 and 20 fF.
+
+### Targets and measured results of release 2.0
+
+Every figure is from `signoff-rc20` (the sign-off command on `build/flow/7_eco` of run
+`rc20`) unless the row names another run. Figures on SRAM paths, power and static drop
+rest on the kit's typical-only SRAM views and on the requirements' SRAM power figures,
+so they are estimates.
+
+| target | requirement | measured on release 2.0 | run |
+|---|---|---|---|
+| rclk | 950 MHz at SS, 5% OCV, extracted | met, +20.6 ps at SS in func and capture (TA detector's metric copies) | `signoff-rc20` |
+| cclk | 800 MHz at SS | met | `signoff-rc20` |
+| hold | 8 ps uncertainty, SS and FF | met everywhere, worst +3.3 ps (FF, every mode) | `signoff-rc20` |
+| throughput | 2 bits per rclk | 2000 bits per 1000 cycles at 1.0526 ns | `signoff-rc20` (bench) |
+| port budgets | 470 / 560 / 2500 / 5000 ps | `sdc`, `clocks` and `constrained` pass | `signoff-rc20` |
+| slew, capacitance | Liberty and SDC limits | met, worst slew 282.4 ps of 320 at SS, worst load 18.8 of 23.0 fF (FF) | `signoff-rc20` |
+| static IR drop | 2% per rail | 1.70% VDD (11.9 mV), 1.36% VSS, estimate (85.8 mW workload power, estimate) | `signoff-rc20` |
+| DRC, LVS, routing | clean | 0 router markers; 0 DRC markers in the windows that the deck ran; LVS passes | `signoff-rc20` |
+| outline | frozen die | die 180.792 x 121.230 um, as release 1.1 | `signoff-rc20` |
+| utilization | 53% at start | 52.72% of the usable core at floorplan (open, see Open items); 52.9% placed and routed | `rc20`, `signoff-rc20` |
+| placed cells | about 50,000 (estimate) | 50,508 placed (49,576 synthesized) | `signoff-rc20` |
+| coverage, mutants | 90%; 85% and 70% | 100% of lines and branches; 28 of 30 and 19 of 20 | `signoff-rc20` |
+| skew, insertion, SLVT, scan, clock controllers | own checks | rclk skew 61.1 ps and insertion 336.2 ps (capture, SS); cclk skew 40.4 ps (func), 21.1 ps (capture; 70.8 on 1.1); SLVT 1.7% (834 of 50,508); 32 chains, rclk 180 to 181 flops, shift through all passes; both controllers pass 20 handoffs | `rc20` own checks |
+
+Against release 1.1, both from sign-off with extracted parasitics:
+
+| figure | release 1.1 (`signoff-eco11b`, 850 MHz) | release 2.0 (`signoff-rc20`, 950 MHz) |
+|---|---|---|
+| rclk period | 1,176 ps | 1,052.6 ps |
+| setup, func and capture, SS | +23.8 ps | +20.6 ps |
+| setup, func, TT / FF | +237.0 / +329.3 ps | +221.5 / +320.0 ps |
+| hold, func SS / TT / FF | +21.9 / +12.0 / +4.9 ps | +20.7 / +9.6 / +3.3 ps |
+| worst slew | 304.1 ps | 282.4 ps |
+| placed cells, cell area | 51,302, 7,102.5 um2 | 50,508, 7,079.7 um2 |
+| synthesized cells | 48,603 | 49,576 |
+| wire length | 294,927 um | 271,130 um |
+| workload power, static drop VDD | 79.2 mW, 1.56% | 85.8 mW, 1.70% |
+| spare cells | none | 494 in 38 clusters |
+
+The plan's estimates held: 86.6 mW and 1.71% on VDD were expected (doc/plan.rst).
+The worst setup path is the TA detector's add-compare-select loop between two metric
+copies, as the plan's budget foresaw.
+
+## Release 1.1
+
+Paths, scripts and targets named in this section and the next are those of the release
+commits (c7be181 and 71ff1b5). From this commit, `make signoff-r1.1` and `make
+signoff-r1.0` build them under `build/release/r1.1/` and `build/release/r1.0/`.
+
+**Release 1.1 is signed off** at commit c7be181. In a clean clone with the locked
+limits beside it, make rebuilt the release 1.0 layout byte for byte from committed files (`rebuild-1.0`).
 `make signoff SIGNOFF_ARGS=--record` then built release 1.1 by its ECO (run `eco11b`:
 logic diff, ECO with branch buffers, route, sign-off extraction and a repair round that
 found nothing to change) and gave **SIGNOFF PASS lakina_rcd: 29 passed**
@@ -54,7 +149,7 @@ layout at commit 8eb8e52, the 1.1 ECO and its route at 9aa316e, the repair round
 9597262, and the sign-off at 89f865e. Each later call reran only the stages whose
 inputs had changed in content.
 
-## Targets and measured results
+### Targets and measured results of release 1.1
 
 Every figure is from `signoff-eco11b` (the sign-off run on
 `build/r1.1/flow/9_function_eco` in the clean clone) or from the own checks in the same
@@ -99,11 +194,7 @@ the likely one, since they change its extracted load.
 | cclk | shift | 17.4 / 16.0 / 15.6 | 218.7 / 165.8 / 138.8 |
 | cclk | capture | 70.8 / 50.3 / 39.5 | 225.0 / 171.8 / 144.5 |
 
-## Release 1.1
-
-Paths, scripts and targets named in this section and the next are those of the release
-commits (c7be181 and 71ff1b5). From this commit, `make signoff-r1.1` and `make
-signoff-r1.0` build them under `build/release/r1.1/` and `build/release/r1.0/`.
+### The change
 
 Release 1.1 adds the read-only register `TA_BYTES` (0x00A): the number of bytes with
 the TA flag in the last sector completed at the FIFO write side, for the drive
@@ -217,8 +308,10 @@ on the RTL and testbench, the reference model's tests, the unit benches of the F
 register block and clock controllers, the flow through global and detailed placement
 (failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an
 unconnected supply), `signoff run --early` on the placed database, and the floorplan
-and scan target check with its self-test. It passed all 9 steps in 1,230 s on a clean
-clone of commit a3c4ab0 with the locked limits beside it and an empty HOME.
+and scan target check with its self-test. It passed all 9 steps in 1,057 s on a clean
+clone of commit c40555e with the locked limits beside it and an empty HOME
+(FLOW_THREADS=4, beside the `rc20` build); the later commits change documents and
+records only.
 
 The flow runs stage by stage, each stage rerun only when the content of its inputs or
 settings changes: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `repair` (after the
@@ -258,18 +351,31 @@ hierarchy does not apply.
 
 ## Open items and known weaknesses
 
-signoff/pending is empty. Left open or noticed:
+signoff/pending holds one row, an own check's: the start utilization on the held die
+is 52.72% of the usable core against 53% (the check's rounding floor is 52.72%). The
+release asks for the die of release 1.1, whose 53% sizing came from release 1.0's
+netlist, and the 2.0 netlist has 0.3% less cell area. A core sized afresh would be one
+row lower and break the chip floorplan. Left open or noticed:
 
-- The cclk controller's own flops are lined up with the func arrival of their domain.
-  In capture the domain takes its pulses through the pulse gate, about 60 ps later, so
-  cclk's worst skew moved from func (73.8 ps on `flow5`) to capture (69.3 ps at SS on
-  `flow6`, 70.8 ps on `eco11b`). Lining the flops up between the two modes' arrivals would leave both near
-  35 ps; that changes the tree stage and waits for the next full run.
-- The flow SDC counts every scan input from sclk's mean arrival over the whole block,
-  while capture counts the register chain's `scan_in[31]` from the register domain's
-  own arrival. The ECO stage times that port as capture does and repaired its hold
-  (-15.0 ps at FF before the ECO); the flow SDC gets the same reference at the next
-  full run (runs/flow_margins.rst).
+- Release 2.0 is signed off by the command but not released: `signoff run
+  signoff/lakina_rcd_950.toml --release` was not run, and the integration notes still
+  give release 1.1's boundary tables (mean arrivals, clock table, model comparison)
+  beside a short section of what 2.0 changes for the chip.
+- The rclk margin of the 2.0 layout is +20.6 ps at SS on the TA detector's metric loop,
+  and hold at FF is +3.3 ps at its worst. Both met with the flow's margins; the loop
+  has no further change in hand short of more SLVT (0.5% of the placed cells were SLVT
+  before the tree).
+- The unit bench of the detectors (`make -C tests/unit/vd run`, with the exhaustive
+  magnitude check and `bad-faults`) is not part of CI.
+- A first full pass (`pass1`, commit 355b137) was stopped in its detailed route in
+  favour of `rc20`; its databases up to the repair after the tree equal `rc20`'s byte
+  for byte.
+- Releases 1.0 and 1.1 kept two thin spots that 2.0 changes: the cclk controller's
+  flops were lined up with the func arrival only (cclk capture skew 70.8 ps on
+  `eco11b`), and the flow SDC counted `scan_in[31]` from sclk's mean over the whole
+  block, which the 1.0 ECO stage mended (runs/flow_margins.rst). Release 2.0 lines the
+  flops up midway and gives the flow SDC the register domain's reference
+  (runs/trial950.rst).
 - Three mutants survive the top-level bench (28 of 30 and 19 of 20, within the bars),
   and a unit bench catches each. The DROP_COUNT saturation needs 65,535 drops
   (tests/unit/infra). The reset term of the TA detector's metric clock gate is hidden
