@@ -78,3 +78,57 @@ mutants, coverage                 28 of 30 and 19 of 20; 100% of lines and branc
 The plan's ACS budget expected about +30 ps on the loop before the flow's margin; the
 extracted loop ended at +20.6 ps, the TA detector's, as review finding F7 expected.
 The plan's power and drop estimates (86.6 mW, 1.71%) came within 1%.
+
+Views and own checks
+--------------------
+
+In the same make call, ``make views`` wrote the abstract, both netlists, the SPEF of
+each corner, a late and an early Liberty model per corner and the mode SDCs, and
+``make views-check`` loaded each once (``VIEWS CHECK PASS: 13 loads of build/flow/views``)
+and rejected its six bad inputs. The model comparison at 4 and 20 fF was still running
+when this record was written; its result is not part of it.
+
+The own checks were run on the same layout beside the make call (``make -k own-checks
+OWN=build/own_early`` in the clone):
+
+=====================  ==================================================================
+check                  result
+=====================  ==================================================================
+scan shift             PASS, 32 chains, 5,622 flops, 370 shift cycles; rclk chains 180 to
+                       181 flops (0.6% apart)
+scan bad inputs        stopped on the good input: ``netlist scan flop spare_8_11 is in no
+                       chain`` (the 38 spare flops, outside the chains by design)
+clock controllers      PASS, 20 handoffs with one and with two pulses on each controller
+                       at 1.0526 ns; bad inputs rejected
+four-state run         PASS, and its bad input rejected
+clock tree             PASS, 0 misses; bad inputs caught
+SLVT share             PASS, 834 of 50,508 placed cells (1.7%); bad input rejected
+targets                every target met but the start utilization, listed as open;
+                       self-test 11 of 11
+=====================  ==================================================================
+
+The chain script now takes a spare flop outside the chains when all four of its inputs
+are on its cluster's tie net, and reports it otherwise (``spare scan flop spare_3_11 is
+in no chain and has SE untied`` with one input moved, and all 38 with the prefix
+switched off). With it, the bad-input run on this layout's netlist rejected 4 of 4
+(wrong parity, broken chain in the shift and in the check, bad report). The make call
+of the clone, which carries the old script, ends failed on that target.
+
+Skew and insertion from the pin, extracted, SS (the own clock check):
+
+=====  =======  ==========  ================
+clock  mode     skew (ps)   insertion (ps)
+=====  =======  ==========  ================
+rclk   func     61.1        307.5
+rclk   shift    61.0        324.4
+rclk   capture  61.1        336.2
+cclk   func     40.4        187.1
+cclk   shift    11.2        214.9
+cclk   capture  21.1        207.7
+=====  =======  ==========  ================
+
+cclk's worst skew fell from 70.8 ps (capture, release 1.1) to 40.4 ps (func), as lining
+the controller's flops up between the two arrivals intended. rclk's skew rose from 41.0
+to 61.1 ps and its capture insertion from 311.4 to 336.2 ps, 13.8 ps inside the limit,
+with 214 more flops, most of them the metric copies behind the metric clock gates. The
+cause within the tree was not analysed.
