@@ -85,8 +85,13 @@ Views and own checks
 In the same make call, ``make views`` wrote the abstract, both netlists, the SPEF of
 each corner, a late and an early Liberty model per corner and the mode SDCs, and
 ``make views-check`` loaded each once (``VIEWS CHECK PASS: 13 loads of build/flow/views``)
-and rejected its six bad inputs. The model comparison at 4 and 20 fF was still running
-when this record was written; its result is not part of it.
+and rejected its six bad inputs. ``make views-compare`` then passed at both loads, and
+its bad inputs were rejected::
+
+   MODEL AT 4 fF: 2106 arcs, 0 unsafe, least margin +0.00 ps; late over flat up to 0.00 ps, flat over early up to 0.00 ps
+   MODEL AT 20 fF: 924 arcs, 0 unsafe, least margin +0.00 ps; late over flat up to 0.35 ps, flat over early up to 9.30 ps
+   MODEL COMPARE PASS: every arc of SS TT FF at or beyond flat timing at 4 and 20 fF (tolerance 0.01 ps)
+   VIEWS COMPARE BAD INPUT PASS: the frame model, the shifted setup arc and the flattened load slope rejected
 
 The own checks were run on the same layout beside the make call (``make -k own-checks
 OWN=build/own_early`` in the clone):

@@ -36,8 +36,10 @@ table), antenna, rebuilt, levels, faults and record (the run recorded).
 Release 2.0 is not yet released, and the design is not signed off as a whole: the
 `rc20` make call ends failed on one own check's bad-input run, and `signoff run
 signoff/lakina_rcd_950.toml --release` has not been run. In that make call the views
-and their loading check with its bad inputs passed (`VIEWS CHECK PASS: 13 loads`); the
-model comparison at 4 and 20 fF was still running when these records were written. The
+and their loading check with its bad inputs passed (`VIEWS CHECK PASS: 13 loads`), and
+so did the model comparison at 4 and 20 fF with its three bad inputs (2,106 and 924
+arcs, 0 unsafe; at 20 fF the late model is at most 0.35 ps and the early one 9.30 ps
+pessimistic). The
 own checks, run on the same layout beside it, passed but one: the scan shift through
 all 32 chains (5,622 flops), both clock controllers' 20 handoffs at 950 MHz with their
 bad inputs, the four-state run, the clock check (skew, insertion and clock-pin slew in
@@ -308,8 +310,8 @@ on the RTL and testbench, the reference model's tests, the unit benches of the F
 register block and clock controllers, the flow through global and detailed placement
 (failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an
 unconnected supply), `signoff run --early` on the placed database, and the floorplan
-and scan target check with its self-test. It passed all 9 steps in 1,057 s on a clean
-clone of commit c40555e with the locked limits beside it and an empty HOME
+and scan target check with its self-test. It passed all 9 steps in 1,147 s on a clean
+clone of commit b4aac12 with the locked limits beside it and an empty HOME
 (FLOW_THREADS=4, beside the `rc20` build); the later commits change documents and
 records only.
 
