@@ -3,66 +3,35 @@ Integration notes
 
 Lakina-RCD is one flat hard block, ``lakina_rcd``, that sits between the equalizer and
 the sector decoder. These notes give the chip integrator what the block needs at its
-edge. Release 2.0, the 950 MHz speed grade, comes first with what differs for the chip;
-the sections after it give release 1.1. Release 1.1 is the release 1.0 layout (run ``flow6``, the frozen
-RTL of commit e549414, routed and repaired by its ECO stage) with the functional ECO of
-run ``eco11b``, ``build/r1.1/flow/9_function_eco``. Figures come from that layout and
-from the sign-off run inside its ``make signoff`` (``signoff-eco11b``, SIGNOFF PASS), both
-recorded in runs/, unless a figure names another run. The boundary figures below that
-name ``flow6`` were not measured again; the tree and the pins are those of release 1.0.
+edge. They describe release 2.0, the 950 MHz speed grade, a new place and route of the
+release 1.1 function on the same outline. The figures come from the 2.0 layout
+(``build/flow/7_eco``) of run ``rc20`` and from the sign-off run inside its ``make
+signoff`` (``signoff-rc20``, SIGNOFF PASS for ``lakina_rcd_950``), both recorded in
+runs/, unless a figure names another run. The notes of releases 1.0 and 1.1 stand in
+their release commits (README, section Releases).
 
 Release 2.0
 -----------
 
 Release 2.0 is the block for the 950 MHz recording zone. Function, ports and register
-map are those of release 1.1, and the outline, the keep-out, the pins and their sides
-are unchanged, so a chip floorplan that holds release 1.1 takes it as it is. It is a
-new place and route, so every view changes and must be loaded again. What differs for
-the chip:
+map are those of release 1.1 (``ID`` reads 0x52434402). The outline, the keep-out and
+the pin sides are unchanged, and every pin but the scan pins keeps its 1.1 place, so a
+chip floorplan that holds release 1.1 takes it as it is. The scan chains are stitched
+again by placement, so 62 of the 64 scan pins moved along the south edge (section
+Outline and pins). It is a new place and route, so every view changes and must be
+loaded again. What differs for the chip:
 
 * Clocks: rclk runs at up to 950 MHz (1,052.6 ps, 31.6 ps setup uncertainty). The port
-  budgets are as before and count from the new layout's mean arrivals. The tree is
-  new, so the insertion and skew below are this layout's.
-* Timing models: a late and an early model per corner as in release 1.1, now safe at
-  20 fF on every output as well as at the SDC's 4 fF (section Timing model against
-  flat timing).
-* Power and drop: 85.8 mW of workload power at TT (79.2 mW on release 1.1), with the
-  SRAMs counted as in section Power. The block's own static drop is 1.70% on VDD
-  (11.9 mV) and 1.36% on VSS, so of the 2% per rail the chip may drop at most 0.30% on
-  VDD and 0.64% on VSS up to the M9 straps, less than the 0.44% and 0.76% that release
-  1.1 left (``signoff-rc20``).
-* Spare cells: 494 spares in 38 clusters on a 21.6 um grid (in each, two NAND2, two
-  NOR2, two INV, a BUF, AOI22, OAI22, AO22, XOR2 and an SDFH scan flop, with one TIELO
-  holding every input), outside the scan chains. The flow lists them with their
-  places in ``build/flow/spares.txt``. A metal-only ECO clears dont_touch on a spare
-  and its tie net, reconnects its pins, and hangs a spare flop's clock on the nearest
-  leaf of its domain. The chip sees no pin or function of them.
-
-The figures in the sections below are those of release 1.1 until the release 2.0
-hand-off measures them on the 2.0 layout (run ``rc20``): the mean clock arrivals, the
-clock table, the model comparison and the boundary tables. The sign-off run of the 2.0
-layout gives these clock arrivals at SS in func: rclk 266 ps, cclk 149 ps, regclk 74 ps.
-
-Release 1.1
------------
-
-Release 1.1 adds one read-only register for the drive firmware's defect log and a new
-``ID``. Nothing else changes at the ports or in the register map.
-
-=======  ==========  ======  ====================================================
-addr     name        access  fields
-=======  ==========  ======  ====================================================
-0x00A    TA_BYTES    ro      [12:0] TA-flagged bytes of the last completed sector
-0x00F    ID          ro      0x52434402 (0x52434401 in release 1.0)
-=======  ==========  ======  ====================================================
-
-The register is specified in :doc:`interface`, section TA byte count. The change went
-in as a functional ECO: every 1.0 cell that stays keeps its place, no pin moved, the
-outline is the same, and the clock tree keeps its cells and places, with the 27 new
-flops as its only new sinks. An integrator must reload every view of the block: the
-GDS, both netlists, the SPEF, the Liberty models, which are now a late and an early
-model per corner under new file names, the mode SDCs and the abstract. The abstract's
-pins and outline are unchanged, so a chip floorplan stays valid.
+  budgets are as before and count from the new layout's mean arrivals, which are
+  given below. The tree is new, so insertion and skew are this layout's.
+* Timing models: a late and an early model per corner as in release 1.1, now shown
+  safe at 20 fF on every output as well as at the SDC's 4 fF (section Timing model
+  against flat timing).
+* Power and drop: 85.8 mW of workload power at TT (79.2 mW on release 1.1), of which
+  43.0 mW is the chip budget figure. The block's own static drop is 1.70% on VDD, so
+  the chip keeps less of the 2% than with release 1.1 (section Power).
+* Spare cells: 456 spares and their 38 tie cells for a later metal-only ECO (section
+  Spare cells).
 
 Outline and pins
 ----------------
@@ -82,15 +51,17 @@ bytes       ``cclk``, ``crst_n``, ``cb_*``                      east   M4     y 
 register    ``regclk``, ``regrst_n``, ``reg_*``                 south  M7     x = 120.8 to 156.6 um
 test        ``sclk``, ``scan_en``, ``test_mode``,               south  M7     x = 93.5 to 95.2 um
             ``test_rclk_pulses``, ``test_cclk_pulses``
-scan        ``scan_in[31:0]``                                   south  M5     x = 14.0 to 175.3 um
-scan        ``scan_out[31:0]``                                  south  M5     x = 14.9 to 178.8 um
+scan        ``scan_in[31:0]``                                   south  M5     x = 14.0 to 175.9 um
+scan        ``scan_out[31:0]``                                  south  M5     x = 14.7 to 178.6 um
 supplies    ``VDD``, ``VSS``                                    top    M9     17 straps each
 ==========  ==================================================  =====  =====  ======================
 
 Each chain's ``scan_in`` and ``scan_out`` pin sits below the chain's first and last
 flop, so the scan pins are spread along the south edge rather than in bus order; their
-positions are in the abstract. The port list and the protocols are in
-:doc:`interface`.
+positions are in the abstract. Against release 1.1 only ``scan_in[0]`` and
+``scan_out[14]`` of the scan pins kept their places; every other pin, the supply
+straps included, is where release 1.1 has it (the two abstracts compared pin by pin).
+The port list and the protocols are in :doc:`interface`.
 
 Timing at the boundary
 ----------------------
@@ -110,19 +81,23 @@ test           sclk      5 ns          5 ns           shift, capture
 =============  ========  ============  =============  =============
 
 Each port is assumed to be driven by ``BUFx4_ASAP7_75t_R`` and loaded by 4 fF. Resets
-are asynchronous and bounded by ``set_max_delay`` in the SDC. On the final layout of
-``flow6`` the mean arrivals in func were (runs/mean_arrival.tcl on the views' SPEF):
+are asynchronous and bounded by ``set_max_delay`` in the SDC. On the 2.0 layout of
+``rc20`` the mean arrivals were (runs/mean_arrival.tcl on the views' SPEF, one session
+per mode and corner):
 
-=======  ======  ======  ======
-clock    SS      TT      FF
-=======  ======  ======  ======
-rclk     257 ps  203 ps  176 ps
-cclk     148 ps  116 ps  99 ps
-regclk   75 ps   57 ps   47 ps
-=======  ======  ======  ======
+=======  =======  ======  ======  ======
+clock    mode     SS      TT      FF
+=======  =======  ======  ======  ======
+rclk     func     266 ps  210 ps  181 ps
+cclk     func     149 ps  116 ps  99 ps
+regclk   func     74 ps   56 ps   47 ps
+rclk     capture  292 ps  226 ps  193 ps
+cclk     capture  192 ps  145 ps  120 ps
+sclk     capture  128 ps  99 ps   84 ps
+=======  =======  ======  ======  ======
 
-In capture the rclk and cclk arrivals are 276 and 201 ps at SS, and sclk reaches the
-register domain at 129 ps. These figures include
+The sclk row is its arrival at the register domain. Against release 1.1 the rclk
+arrival at SS rose by 9 ps in func and 16 ps in capture. These figures include
 the SDC's driving cell on the clock port, about 12 ps at SS. The mode SDCs of the views
 carry the budgets already resolved against these arrivals.
 
@@ -133,8 +108,10 @@ Clock insertion and skew
 ------------------------
 
 The equalizer and the decoder must be balanced against the insertion below. It is
-measured by the block's own clock check on the extracted 1.1 layout, in every mode and
-at every corner, and the table names its run.
+measured by the block's own clock check on the extracted 2.0 layout, in every mode and
+at every corner, and the table names its run. The cclk controller's flops sit midway
+between the func and the capture arrivals, which brought cclk skew in capture from
+70.8 ps on release 1.1 to 21.1 ps.
 
 .. include:: clock_table.rst
 
@@ -168,9 +145,10 @@ side only. ``make views-compare-bad`` must see it reject the model that
 Each output delay table of both models is built from flat timing, with derates, at
 every load point of the table and at the middle of each segment, with the ends moved
 outward by the bend seen there, so that interpolation stays on the safe side. On the
-release 1.1 layout this cost at most 0.42 ps (late) and 1.36 ps (early) at 20 fF, and
-at most 15.8 ps on the early side at 10 fF, next to the 4 fF point of the scan
-outputs, whose flat delay stays level and then rises. Between the sampled points
+2.0 layout this cost at most 0.35 ps (late) and 9.30 ps (early, ``scan_out[30]``) at
+20 fF. On release 1.1 the early side cost up to 15.8 ps at 10 fF, next to the 4 fF
+point of the scan outputs, whose flat delay stays level and then rises; 10 fF was not
+compared on the 2.0 layout. Between the sampled points
 the safety is a bound that assumes one bend per segment, not a proof. The output
 transition tables and the clock-tree arcs are as ``write_timing_model`` writes them,
 and an input driven slower than the SDC assumes is timed flat.
@@ -222,40 +200,68 @@ The chip joins the block's grid on M9. The block has 17 VDD and 17 VSS straps on
 western straps of each net run the full height (119.1 um), and the four below the
 keep-out stop south of it (79.2 um). The chip's grid must contact every strap.
 
-Static drop was analysed by ``signoff-flow6-eco`` at TT (0.7 V) with the block fed over the
-full length of every M9 strap. The block's own drop is 1.56% on VDD (10.9 mV) and
-1.24% on VSS, so of the 2% per rail that the two levels share, the chip may drop at
-most 0.44% (3.1 mV) on VDD and 0.76% (5.3 mV) on VSS up to those straps. Feeding the
-straps at points rather than along their length raises the block's own drop, and that
-case was not analysed.
+Static drop was analysed by ``signoff-rc20`` at TT (0.7 V) with the block fed over the
+full length of every M9 strap. The block's own drop is 1.70% on VDD (11.9 mV, worst at
+an SRAM of the normal detector) and 1.36% on VSS (9.5 mV), so of the 2% per rail that
+the two levels share, the chip may drop at most 0.30% (2.1 mV) on VDD and 0.64%
+(4.5 mV) on VSS up to those straps. Release 1.1 left the chip 0.44% and 0.76%. Feeding
+the straps at points rather than along their length raises the block's own drop, and
+that case was not analysed.
 
-The power behind the drop is 79.0 mW at TT on the testbench's sustained workload
-(``signoff-flow6-eco``): the configuration written through the register port, then 16
-back-to-back sectors of 256 bytes with a sample pair on every rclk cycle and a baseline
-shift in four of them, with ``cb_ready`` held high, simulated on the final netlist for
-22.9 us. Sign-off counts 55.8 mW of it in the 15 SRAMs, but only 17.2 mW of that are the
-requirements' SRAM figures. The sign-off command adds each given figure to the power
-that the kit's SRAM Liberty views already give the same instance. Those views charge
-1.345 pJ on every edge of an SRAM clock pin and 0.129 mW of leakage, whatever the size
-of the SRAM, which adds 38.6 mW, nearly all of it clock pin energy at 850 and 800 MHz.
-The SRAMs are therefore counted twice.
+The power behind the drop is 85.8 mW at TT on the testbench's sustained workload
+(``signoff-rc20``): the configuration written through the register port, then 16
+back-to-back sectors of 256 bytes with a sample pair on every rclk cycle at 1.0526 ns
+and a baseline shift in four of them, with ``cb_ready`` held high, simulated on the
+final netlist. Sign-off counts 60.0 mW of it in the 15 SRAMs, but only 17.2 mW of that
+are the requirements' SRAM figures. The sign-off command adds each given figure to the
+power that the kit's SRAM Liberty views already give the same instance. Those views
+charge a fixed energy on every edge of an SRAM clock pin and 0.129 mW of leakage,
+whatever the size of the SRAM, which adds 42.8 mW at 950 and 800 MHz. The SRAMs are
+therefore counted twice.
 
 ==========  =====  ===================  ==================  =====================
 SRAM        count  requirements (mW)    kit views (mW)      sign-off total (mW)
 ==========  =====  ===================  ==================  =====================
-128x64      8      12.0                 19.5                31.5
-256x34      2      2.4                  4.9                 7.3
-64x28       4      2.0                  9.7                 11.7
-32x46       1      0.8                  4.6                 5.4
-total       15     17.2                 38.6                55.8
+128x64      8      12.0                 21.7                33.7
+256x34      2      2.4                  5.4                 7.8
+64x28       4      2.0                  10.8                12.8
+32x46       1      0.8                  4.8                 5.6
+total       15     17.2                 42.8                60.0
 ==========  =====  ===================  ==================  =====================
 
-For a chip power budget we use 40.4 mW: the 23.2 mW of standard cells and wires from
-the same run and the 17.2 mW that the requirements give for the SRAMs. The static drop
-above was analysed at the full 79.0 mW, so it is pessimistic. Both power figures are
-estimates, because they rest on the given SRAM figures and on the typical corner only.
-On the release 1.1 layout the workload power is 79.2 mW, and the SRAM share (55.8 mW)
-and the static drop (1.56%) are unchanged (``signoff-eco11b``).
+For a chip power budget we use 43.0 mW: the 25.8 mW of standard cells and wires from
+the same run and the 17.2 mW that the requirements give for the SRAMs (release 1.1:
+40.4 mW, of which 23.2 mW in cells and wires). Leakage is 2.0 mW at TT, with 1.7% of
+the cells in SLVT. The static drop above was analysed at the full 85.8 mW, so it is
+pessimistic. Both power figures are estimates, because they rest on the given SRAM
+figures and on the typical corner only. The kit view figures are from the sign-off
+run's per-instance power table.
+
+Spare cells
+-----------
+
+Release 2.0 carries spare cells for a later metal-only ECO, in 38 clusters on a
+21.6 um grid over the standard-cell area outside the keep-out: 456 spares and 38 tie
+cells, 494 cells in all. Each cluster holds:
+
+=========================  =====
+cell (LVT)                 count
+=========================  =====
+``NAND2x1``, ``NOR2x1``    2 each
+``INVx2``                  2
+``BUFx4``, ``XOR2x1``      1 each
+``AOI22x1``, ``OAI22x1``   1 each
+``AO22x1``                 1
+``SDFHx1`` (scan flop)     1
+``TIELOx1``                1
+=========================  =====
+
+The tie cell holds every spare input low, the spare flop's clock included. The spares
+are dont_touch, outside the scan chains and outside the fill, and the flow lists each with its place in
+``build/flow/spares.txt``. A metal-only ECO clears dont_touch on a spare and its tie
+net, reconnects its pins, and hangs a spare flop's clock on the nearest leaf of its
+domain. The chip sees no pin or function of them. The netlists hold them as tied
+cells, and they add no arc to the timing models.
 
 Clock controller simulation
 ---------------------------
@@ -272,9 +278,11 @@ cycle passes exactly one full sclk pulse, and that no phase is ever narrower tha
 a fast period, including where control returns to sclk. The target then runs three bad
 inputs that the simulation must reject with the message of their fault: an expectation
 of two pulses where one is programmed, a netlist with the wait counter cut, and a
-netlist whose pulse gates are plain AND gates. On the final netlist of ``flow6`` it
-printed::
+netlist whose pulse gates are plain AND gates. The fast clocks run at 950 and 800 MHz.
+On the 2.0 netlist of ``rc20`` it printed::
 
+   [+pulses=1] OCC rclk controller: 20 capture pulses, first 20.031 to 20.997 ns (19.0 to 19.9 cycles) after the scan_en fall
+   [+pulses=1] OCC cclk controller: 20 capture pulses, first 23.778 to 24.939 ns (19.0 to 20.0 cycles) after the scan_en fall
    [+pulses=1] OCC 20 handoffs, 1 pulses programmed, 1 expected, 0 errors
    [+pulses=2] OCC 20 handoffs, 2 pulses programmed, 2 expected, 0 errors
    OCC PASS

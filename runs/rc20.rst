@@ -135,5 +135,26 @@ cclk   capture  21.1        207.7
 cclk's worst skew fell from 70.8 ps (capture, release 1.1) to 40.4 ps (func), as lining
 the controller's flops up between the two arrivals intended. rclk's skew rose from 41.0
 to 61.1 ps and its capture insertion from 311.4 to 336.2 ps, 13.8 ps inside the limit,
-with 214 more flops, most of them the metric copies behind the metric clock gates. The
-cause within the tree was not analysed.
+with 214 more flops, most of them the metric copies behind the metric clock gates.
+
+The own clock check's sink table (``build/own_early/clock/capture_SS.tsv``) shows where
+the spread comes from. Of the 5,438 rclk sinks, the latest 428 (over 335 ps at the pin,
+8%) are all but four the flops of the normal detector's four butterflies, metric
+copies included, whose leaf clock slew reaches 39 ps against a median of 22 ps. The
+earliest 1% are register-file flops at 286.7 ps. The butterflies are the densest flop
+field of the die, and the copies doubled it, so the tree builder gives them long and
+heavily loaded leaves. How much of the spread falls inside the loop, launch against
+capture, was not measured; the worst setup path is the TA detector's loop (+20.6 ps),
+not the normal detector's. The 80 ps and 350 ps targets are met, and no change to the
+tree was made for release 2.0.
+
+=======  ==========  ==================================  ==========
+share    arrival     sinks                               leaf slew
+=======  ==========  ==================================  ==========
+first    286.7 ps    ``u_regs.u_file`` flops             13.3 ps
+median   316.3 ps                                        22.2 ps
+latest   347.8 ps    ``u_vd_normal.u_acs`` butterflies   up to 39.1 ps
+=======  ==========  ==================================  ==========
+
+Arrivals in this table include the clock port's driving cell (11.6 ps); the insertion
+above does not.

@@ -123,7 +123,9 @@ Against release 1.1, both from sign-off with extracted parasitics:
 | synthesized cells | 48,603 | 49,576 |
 | wire length | 294,927 um | 271,130 um |
 | workload power, static drop VDD | 79.2 mW, 1.56% | 85.8 mW, 1.70% |
-| spare cells | none | 494 in 38 clusters |
+| Vt mix of placed cells (RVT / LVT / SLVT) | 38,988 / 11,697 / 617 (SLVT 1.2%) | 38,470 / 11,204 / 834 (SLVT 1.7%) |
+| leakage at TT | 1.98 mW | 1.99 mW |
+| spare cells | none | 456 spares and 38 tie cells in 38 clusters |
 
 The plan's estimates held: 86.6 mW and 1.71% on VDD were expected (doc/plan.rst).
 The worst setup path is the TA detector's add-compare-select loop between two metric
