@@ -372,3 +372,45 @@ the tree they use ideal clocks. Each name has a record beside this file.
      - 0 router markers, 0 DRC
      - 7,079.7 (50,508 placed cells)
      - **SIGNOFF PASS lakina_rcd_950**, 28 passed; record in runs/rc20.rst
+   * - rel20
+     - clone of 554f89f, one ``make signoff``: synthesis to the ECO, route, GDS, sign-off,
+       views, model comparison and own checks
+     - as rc20, byte for byte
+     - as rc20
+     - as rc20
+     - 0
+     - 0 router markers (route and ECO route)
+     - 7,079.7 (50,508 placed cells)
+     - the release build of 2.0, exit status 0 in 12,917 s; record in runs/release_2_0.rst
+   * - signoff-rel20
+     - the sign-off command inside rel20's make call, compared with the rc20 rows
+     - +20.6 / 0
+     - met
+     - +3.3 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 7,079.7 (50,508 placed cells)
+     - **SIGNOFF PASS lakina_rcd_950**, 29 passed, record among them; record in
+       runs/release_2_0.rst
+   * - release-2.0
+     - ``signoff run --release`` on rel20's ``build/flow/7_eco``, same clone (commit
+       554f89f)
+     - +20.6 / 0
+     - met
+     - +3.3 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 7,079.7 (50,508 placed cells)
+     - **SIGNOFF PASS lakina_rcd_950**, 29 passed at the release bars; release 2.0;
+       record in runs/release_2_0.rst
+   * - signoff-r1.0
+     - ``make signoff-r1.0`` from a clone of 2902112: commit 71ff1b5 unpacked and its own
+       ``make signoff`` run
+     - +23.8 / 0
+     - met
+     - +2.1 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - release 1.0's, byte for byte
+     - **SIGNOFF PASS lakina_rcd**, 28 passed, lock N/A; release 1.0 stays buildable and
+       signable; record in runs/release_2_0.rst

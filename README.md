@@ -24,38 +24,40 @@ clusters of spare cells. `make picture` draws it from `build/flow/7_eco`. The re
 
 ## Status
 
-**Release 2.0 (950 MHz rclk) gives SIGNOFF PASS lakina_rcd_950: 28 passed** in func,
-shift and capture at SS, TT and FF with extracted parasitics (`signoff-rc20`). A clone
-of commit 8276153 with the locked limits beside it and an empty HOME built the layout
-from committed files and signed it off in one uninterrupted `make signoff
-SIGNOFF_ARGS=--record` (run `rc20`, runs/rc20.rst), which wrote the `lakina_rcd_950`
-rows of runs/signoff.csv. The later commits change documents, records and the scan
-chain script of the own checks. Not applicable in that run: frozen (no [frozen]
-table), antenna, rebuilt, levels, faults and record (the run recorded).
+**Release 2.0 (950 MHz rclk) is signed off by the command and released: SIGNOFF PASS
+lakina_rcd_950, 29 passed, at the release bars** (`release-2.0`, runs/release_2_0.rst),
+in func, shift and capture at SS, TT and FF with extracted parasitics. A clone of
+commit 554f89f with the locked limits beside it, an empty build folder and an empty
+HOME built the layout from committed files in one uninterrupted `make signoff` (run
+`rel20`, 3 h 35 min, exit status 0). Its sign-off gave SIGNOFF PASS lakina_rcd_950
+with 29 passed, the record check against the `lakina_rcd_950` rows of
+runs/signoff.csv among them. Views, their loading check, the model comparison at 4
+and 20 fF, their bad inputs and every own check passed in the same call. From the
+same clone, `signoff run signoff/lakina_rcd_950.toml --release` then gave the same
+verdict. Not applicable in both: frozen (no [frozen] table), antenna (the kit has no
+antenna rules), rebuilt, levels and faults. The later commits change documents and
+records only.
 
-Release 2.0 is not yet released, and the design is not signed off as a whole: the
-`rc20` make call ends failed on one own check's bad-input run, and `signoff run
-signoff/lakina_rcd_950.toml --release` has not been run. In that make call the views
-and their loading check with its bad inputs passed (`VIEWS CHECK PASS: 13 loads`), and
-so did the model comparison at 4 and 20 fF with its three bad inputs (2,106 and 924
-arcs, 0 unsafe; at 20 fF the late model is at most 0.35 ps and the early one 9.30 ps
-pessimistic). The
-own checks, run on the same layout beside it, passed but one: the scan shift through
-all 32 chains (5,622 flops), both clock controllers' 20 handoffs at 950 MHz with their
-bad inputs, the four-state run, the clock check (skew, insertion and clock-pin slew in
-every clock, mode and corner, 0 misses, bad inputs caught), the SLVT share (1.7%) and
-the targets with their self-test. The scan check's bad-input run stopped on its good
-input, because the chain script did not know the spare flops, which stand outside the
-chains by design. The script now takes tied spares (commit b4aac12), and the same run
-with it on `rc20`'s netlist rejected 4 of 4 bad inputs. One own-check item stands open
-in signoff/pending: the start utilization on the held die (52.72% against 53%, section
-Open items). The next step is the release: `make signoff` again from a clean clone of
-the final commit, then `--release`.
+`rel20` rebuilt `rc20`'s layout byte for byte (synthesis netlist, DEF and netlist
+after the ECO), and every sign-off figure equals `rc20`'s, so the figures below,
+which name `rc20`, are the release's. `rc20` (runs/rc20.rst) was the first whole build
+of 2.0; its make call wrote the `lakina_rcd_950` rows and ended failed on the scan
+check's bad-input run, which did not know the spare flops then (fixed in b4aac12).
+
+One own target stays open in signoff/pending, and release 2.0 is not signed off
+against it: the start utilization on the held die is 52.72% of the usable core
+against 53% (section Open items). The release asks for the die of release 1.1, and the
+two cannot both be met with the 2.0 netlist. The own targets check reports it as
+open and passes every other target.
 
 Release 1.1 is signed off at commit c7be181, and release 1.0 at commit 71ff1b5.
 `make signoff-r1.1` and `make signoff-r1.0` unpack each commit into
 `build/release/r1.1` or `build/release/r1.0` and run that commit's own `make signoff`
-there, with its own limits, bench and runs/signoff.csv (not run from this commit).
+there, with its own limits, bench and runs/signoff.csv. `make signoff-r1.0` ran from
+commit 2902112: it rebuilt the release 1.0 layout byte for byte and gave SIGNOFF PASS
+lakina_rcd, 28 passed, with the lock check N/A (no locked copy lies beside the
+unpacked folder), and every own check of 1.0 passed (runs/release_2_0.rst). `make
+signoff-r1.1` was not run to its end from this commit.
 
 ## Release 2.0
 
@@ -90,7 +92,8 @@ What changed, each for this release:
 ### Targets and measured results of release 2.0
 
 Every figure is from `signoff-rc20` (the sign-off command on `build/flow/7_eco` of run
-`rc20`) unless the row names another run. Figures on SRAM paths, power and static drop
+`rc20`) unless the row names another run; `signoff-rel20` and `release-2.0` gave the
+same figures on the same layout. Figures on SRAM paths, power and static drop
 rest on the kit's typical-only SRAM views and on the requirements' SRAM power figures,
 so they are estimates.
 
@@ -361,10 +364,15 @@ release asks for the die of release 1.1, whose 53% sizing came from release 1.0'
 netlist, and the 2.0 netlist has 0.3% less cell area. A core sized afresh would be one
 row lower and break the chip floorplan. Left open or noticed:
 
-- Release 2.0 is signed off by the command but not released: `signoff run
-  signoff/lakina_rcd_950.toml --release` was not run, and the integration notes still
-  give release 1.1's boundary tables (mean arrivals, clock table, model comparison)
-  beside a short section of what 2.0 changes for the chip.
+- rclk skew rose from 41.0 ps on release 1.1 to 61.1 ps, and capture insertion at SS
+  from 311.4 to 336.2 ps, 13.8 ps inside the 350 ps limit. The latest 8% of the rclk
+  sinks are the normal detector's butterfly flops, whose count the metric copies
+  doubled, on leaves with up to 39 ps of clock slew (runs/rc20.rst). How much of that
+  spread falls inside the metric loop was not measured. A chip that balances rclk
+  must use the 2.0 figures (doc/integration.rst).
+- Against release 1.1, 62 of the 64 scan pins moved along the south edge, because the
+  chains are stitched again by placement; every other pin and the straps are where
+  1.1 has them.
 - The rclk margin of the 2.0 layout is +20.6 ps at SS on the TA detector's metric loop,
   and hold at FF is +3.3 ps at its worst. Both met with the flow's margins; the loop
   has no further change in hand short of more SLVT (0.5% of the placed cells were SLVT
@@ -391,25 +399,28 @@ row lower and break the chip floorplan. Left open or noticed:
   (runs/bench_tests.rst). No run fails when the fix of review finding R4 (the first
   realignment beats zeroed after a reset) is removed; doc/design_review.rst says so.
 - The late and early Liberty models equal flat timing at the SDC's 4 fF load and are
-  safe at 20 fF, where `make views-compare` now judges them too (on the 1.1 layout,
-  0 of 924 output arcs unsafe, at most 0.42 ps late and 1.36 ps early of pessimism).
+  safe at 20 fF, where `make views-compare` now judges them too (on the 2.0 layout,
+  0 of 924 output arcs unsafe, at most 0.35 ps late and 9.30 ps early of pessimism).
   Between the table's points the safety rests on sampled segments, not a proof, and
   the output transition tables and the clock-tree arcs stay as `write_timing_model`
   writes them. An input driven slower than the SDC's BUFx4 is timed flat
   (doc/integration.rst).
 - Sign-off counts the SRAMs' power twice: it adds the requirements' 17.2 mW to the
-  38.6 mW that the kit's SRAM views already give the same instances (doc/integration.rst,
-  section Power). The static drop check passes at the higher figure, so nothing fails,
-  and a chip budget should use 40.4 mW of the 79.0 mW.
+  42.8 mW that the kit's SRAM views already give the same instances at 950 and 800 MHz
+  (doc/integration.rst, section Power). The static drop check passes at the higher
+  figure, so nothing fails, and a chip budget should use 43.0 mW of the 85.8 mW.
 - The ECO copies a patch that is mapped again for delay, so its gates are not the 1.1
   synthesized netlist's; the equivalence check proves the layout against that netlist.
   The flow's global-route estimate read the request-word paths of the first ECO run
   about 200 ps worse than sign-off's extraction (runs/eco11.rst), which is why the ECO
   repairs a second time on the extraction.
-- `make signoff-r1.0` and `make signoff-r1.1` were not run from this commit. Each
-  compares with the runs/signoff.csv of its own release commit.
-- The ECO's route ran once; its DRT-1231 handling (three attempts, the stuck nets
-  routed again) was not exercised on release 1.1.
+- `make signoff-r1.0` ran from commit 2902112 and passed (lock N/A by design).
+  `make signoff-r1.1` was not run to its end; its start in the same clone was seeded
+  with the rebuilt 1.0 stages (runs/release_2_0.rst).
+- The integration notes give the 2.0 boundary figures; the notes of releases 1.0 and
+  1.1 stand in their release commits.
+- The ECO's route ran once in every 2.0 build; its DRT-1231 handling (three attempts,
+  the stuck nets routed again) has not been exercised.
 - A `crst_n` edge that falls inside the setup window of the count flops (review finding
   E1) cannot be simulated at zero delay; the fix rests on its structure, and the FIFO
   unit bench checks the count of every done pulse across resets.
