@@ -146,9 +146,9 @@ Each output delay table of both models is built from flat timing, with derates, 
 every load point of the table and at the middle of each segment, with the ends moved
 outward by the bend seen there, so that interpolation stays on the safe side. On the
 2.0 layout this cost at most 0.35 ps (late) and 9.30 ps (early, ``scan_out[30]``) at
-20 fF. On release 1.1 the early side cost up to 15.8 ps at 10 fF, next to the 4 fF
-point of the scan outputs, whose flat delay stays level and then rises; 10 fF was not
-compared on the 2.0 layout. Between the sampled points
+20 fF. A comparison at 10 fF on the same layout (runs/rc20.rst) found no unsafe arc
+and cost at most 7.97 ps late and 15.27 ps early, both on the scan outputs, next to
+the 4 fF point, where the flat delay stays level and then rises. Between the sampled points
 the safety is a bound that assumes one bend per segment, not a proof. The output
 transition tables and the clock-tree arcs are as ``write_timing_model`` writes them,
 and an input driven slower than the SDC assumes is timed flat.

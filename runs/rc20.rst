@@ -158,3 +158,19 @@ latest   347.8 ps    ``u_vd_normal.u_acs`` butterflies   up to 39.1 ps
 
 Arrivals in this table include the clock port's driving cell (11.6 ps); the insertion
 above does not.
+
+Model comparison at 10 fF
+-------------------------
+
+After the release build, ``make -j 3 views-compare VIEWS_COMPARE_LOAD=10
+VIEWS_CHECK=build/views_check10`` in this clone compared the same models with flat
+timing at 4 and 10 fF, the middle of the load range that the 20 fF comparison leaves
+unsampled::
+
+   MODEL AT 4 fF: 2106 arcs, 0 unsafe, least margin +0.00 ps; late over flat up to 0.00 ps, flat over early up to 0.00 ps
+   MODEL AT 10 fF: 924 arcs, 0 unsafe, least margin +0.01 ps; late over flat up to 7.97 ps, flat over early up to 15.27 ps
+   MODEL COMPARE PASS: every arc of SS TT FF at or beyond flat timing at 4 and 10 fF (tolerance 0.01 ps)
+
+The largest margins are on the scan outputs at SS (``scan_out[27]`` late,
+``scan_out[30]`` early), as on release 1.1 (15.8 ps early at 10 fF). The bytes and
+register outputs stay within 1.3 ps. The bad inputs were not run at 10 fF.

@@ -400,7 +400,9 @@ row lower and break the chip floorplan. Left open or noticed:
   realignment beats zeroed after a reset) is removed; doc/design_review.rst says so.
 - The late and early Liberty models equal flat timing at the SDC's 4 fF load and are
   safe at 20 fF, where `make views-compare` now judges them too (on the 2.0 layout,
-  0 of 924 output arcs unsafe, at most 0.35 ps late and 9.30 ps early of pessimism).
+  0 of 924 output arcs unsafe, at most 0.35 ps late and 9.30 ps early of pessimism;
+  at 10 fF, in one comparison outside `make signoff`, 0 unsafe and at most 7.97 and
+  15.27 ps).
   Between the table's points the safety rests on sampled segments, not a proof, and
   the output transition tables and the clock-tree arcs stay as `write_timing_model`
   writes them. An input driven slower than the SDC's BUFx4 is timed flat
