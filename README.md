@@ -315,10 +315,9 @@ on the RTL and testbench, the reference model's tests, the unit benches of the F
 register block and clock controllers, the flow through global and detailed placement
 (failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an
 unconnected supply), `signoff run --early` on the placed database, and the floorplan
-and scan target check with its self-test. It passed all 9 steps in 1,147 s on a clean
-clone of commit b4aac12 with the locked limits beside it and an empty HOME
-(FLOW_THREADS=4, beside the `rc20` build); the later commits change documents and
-records only.
+and scan target check with its self-test. It passed all 9 steps in 1,309 s on a clean
+clone of commit 6c410bf with the locked limits beside it and an empty HOME (beside the
+`make signoff-r1.1` build at nice 19).
 
 The flow runs stage by stage, each stage rerun only when the content of its inputs or
 settings changes: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `repair` (after the
