@@ -123,7 +123,27 @@ the clock check (0 misses), the SLVT share and the targets (every target met, 10
 self-test faults caught). Release 1.0 has no model comparison. The call took
 13,934 s and ended with exit status 0.
 
-``make signoff-r1.1`` was started after it in the same clone, with the release 1.1
-folder's ``build/flow`` seeded by a copy of the 1.0 stages above (its content stamps
-found every 1.0 stage current, so only the 1.1 steps run). It had not ended when this
-record was written.
+Release 1.1 from this commit (run signoff-r1.1)
+-----------------------------------------------
+
+``make signoff-r1.1`` ran next in the same clone. It unpacked commit c7be181 into
+``build/release/r1.1``, whose ``build/flow`` was first seeded with a copy of the 1.0
+stages above; the content stamps of that commit found every 1.0 stage current, so the
+call ran only the 1.1 steps: the patched sources, the 1.1 synthesis, the logic diff,
+the ECO and its route, the sign-off extraction, the repair round (nothing to change),
+the sign-off command, the views and the own checks. It took 8,975 s and ended with
+exit status 0.
+
+Its sign-off printed ``SIGNOFF PASS lakina_rcd: 29 passed; not applicable: lock,
+antenna, rebuilt, levels, faults``, with the frozen and record checks passed against
+release 1.1's table and rows: setup +23.8 ps, hold +1.9 ps, 79.2 mW, 1.56% drop. The
+layout is release 1.1's, byte for byte (``9_function_eco.def`` 4a57c1b87212b3b4,
+``9_function_eco.v`` ee29f5550bc195d6, as in the clone that released 1.1). The views
+and their loading check, the model comparison with its bad inputs, the scan shift
+(32 chains, 5,408 flops) with 4 of 4 bad inputs rejected, both clock controllers, the
+four-state run, the clock check, the SLVT share and the targets (10 of 10 self-test
+faults caught) passed in the same call.
+
+This run is not a rebuild of 1.1 from nothing, because its 1.0 stages were copied in.
+Those stages are the ones that ``make signoff-r1.0`` had rebuilt from committed files
+just before.

@@ -414,3 +414,13 @@ the tree they use ideal clocks. Each name has a record beside this file.
      - release 1.0's, byte for byte
      - **SIGNOFF PASS lakina_rcd**, 28 passed, lock N/A; release 1.0 stays buildable and
        signable; record in runs/release_2_0.rst
+   * - signoff-r1.1
+     - ``make signoff-r1.1`` in the same clone, its ``build/flow`` seeded with
+       signoff-r1.0's 1.0 stages: the 1.1 steps of commit c7be181
+     - +23.8 / 0
+     - met
+     - +1.9 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - release 1.1's, byte for byte
+     - **SIGNOFF PASS lakina_rcd**, 29 passed, lock N/A; record in runs/release_2_0.rst

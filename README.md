@@ -56,8 +56,10 @@ Release 1.1 is signed off at commit c7be181, and release 1.0 at commit 71ff1b5.
 there, with its own limits, bench and runs/signoff.csv. `make signoff-r1.0` ran from
 commit 2902112: it rebuilt the release 1.0 layout byte for byte and gave SIGNOFF PASS
 lakina_rcd, 28 passed, with the lock check N/A (no locked copy lies beside the
-unpacked folder), and every own check of 1.0 passed (runs/release_2_0.rst). `make
-signoff-r1.1` was not run to its end from this commit.
+unpacked folder), and every own check of 1.0 passed. `make signoff-r1.1` then ran in
+the same clone with the rebuilt 1.0 stages copied into its folder, so it ran the 1.1
+steps only: it gave the release 1.1 layout byte for byte and SIGNOFF PASS lakina_rcd,
+29 passed (lock N/A), and every own check of 1.1 passed (runs/release_2_0.rst).
 
 ## Release 2.0
 
@@ -416,8 +418,8 @@ row lower and break the chip floorplan. Left open or noticed:
   about 200 ps worse than sign-off's extraction (runs/eco11.rst), which is why the ECO
   repairs a second time on the extraction.
 - `make signoff-r1.0` ran from commit 2902112 and passed (lock N/A by design).
-  `make signoff-r1.1` was not run to its end; its start in the same clone was seeded
-  with the rebuilt 1.0 stages (runs/release_2_0.rst).
+  `make signoff-r1.1` passed in the same clone, but from the rebuilt 1.0 stages copied
+  into its folder, not from an empty one (runs/release_2_0.rst).
 - The integration notes give the 2.0 boundary figures; the notes of releases 1.0 and
   1.1 stand in their release commits.
 - The ECO's route ran once in every 2.0 build; its DRT-1231 handling (three attempts,
