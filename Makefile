@@ -262,8 +262,15 @@ SIGNOFF_CONFIG ?= signoff/lakina_rcd_950.toml
 SIGNOFF_CORES  ?= 8
 SIGNOFF_ARGS   ?=
 VIEWS_JOBS     ?= 4
-.PHONY: signoff signoff-r1.0 signoff-r1.1
-signoff: $(FINAL).gds
+.PHONY: signoff signoff-r2.0 signoff-r1.0 signoff-r1.1
+# Release 2.0 is signed off first, then release 2.1 on its ECO (flow/r2_1.mk).
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-r2.0 || status=1; \
+	$(MAKE) --no-print-directory signoff-r2.1 || status=1; \
+	exit $$status
+
+signoff-r2.0: $(FINAL).gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(B) -D layout=$(FINAL) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
@@ -290,3 +297,6 @@ $(RELEASE_DIR)/r%/.unpacked:
 
 signoff-r1.0 signoff-r1.1: signoff-r%: $(RELEASE_DIR)/r%/.unpacked
 	$(RELEASE_ENV) $(MAKE) -C $(RELEASE_DIR)/r$* signoff SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
+
+# RELEASE 2.1
+include flow/r2_1.mk

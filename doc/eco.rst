@@ -1,18 +1,220 @@
-Release 1.1 functional ECO
-==========================
+ECO plans
+=========
 
+Release 2.1 metal-only ECO
+--------------------------
+
+Release 2.1 adds the sticky status bit ``TA_SEEN`` (``STATUS[14]``) for the drive
+firmware's defect log and changes ``ID`` to 0x52434403 (:doc:`interface`, section
+Changes of release 2.1). It goes in as a metal-only ECO on the signed-off layout of
+release 2.0. The base layers are taken as fixed, as after a mask order: every cell of
+2.0, its master, place and orientation, and the fill stay as they are. The function is
+built from the spare cells that 2.0 placed for this, and only the wires and vias on M1
+to M7 of the nets whose pins change are drawn again.
+
+Sources
+~~~~~~~
+
+The 2.0 RTL, bench and stage scripts stay as they are, so that make keeps rebuilding
+the 2.0 layout from them, and the locked bench still equals tb/. The change is held in
+eco/r2.1/:
+
+==================  ==================================================================
+file                contents
+==================  ==================================================================
+``rtl.patch``       the set term in ``rcd_fifo_write``, the wider sticky register and
+                    its read in ``rcd_reg_file``, the ports between them, the new ``ID``
+``tests.patch``     top-level testbench cases, four-state run, unit benches
+``model.patch``     reference model and its unit test
+``design.json``     the design description of 2.1, naming the patched copy
+``taps.tsv``        the 2.0 nets that the spares read
+==================  ==================================================================
+
+``make r2.1-sources`` copies rtl/, tb/, tests/, model/ and scripts/ to
+``build/r2.1/src`` and applies the three patches there. The patched RTL is synthesized
+with the 2.0 script and settings into ``build/r2.1/flow/1_synth.v``, which the
+equivalence check compares the rewired layout with.
+
+Logic
+~~~~~
+
+The RTL patch describes the function, and the spares build the same function per
+register. Three terms are needed:
+
+* the set, ``count_we & (entry_ta != 0)`` in the FIFO write side: a cycle in which the
+  byte count of ``TA_BYTES`` adds at least one flagged byte;
+* the register, cleared by the register file's synchronous reset, loaded with
+  ``set | (seen & ~(clear_sel & wdata[14]))``;
+* the reads: ``STATUS`` returns the register in bit 14, and ``ID`` gains bit 0.
+
+The read data register ``rdata_q`` loads only in a cycle that serves a request, and
+its D nets already carry that hold. The new terms are therefore ORed onto the D nets
+of bits 0 and 14 under ``serve``: bit 0 takes ``serve & id_sel``, and bit 14 takes
+``serve & hit_status & seen``. ``ID`` is the only register that reads 1 in bit 0
+through that term, and ``STATUS`` read 0 in bit 14 before, so both are exact.
+
+The spare flop (``SDFHx1``) has no reset pin and one output, ``QN``. It stores the
+bit itself, so that the equivalence check matches it to the RTL register without an
+inversion, and the logic reads its complement ``seen_n``. The spare types are NAND2,
+NOR2, INV, BUF, AOI22, OAI22, AO22, XOR2 and SDFH, with no tie-high cell. An AO22
+with its inputs paired serves as an OR, and an AOI22 so paired as a NOR.
+
+==================  ======  =================================================  ==============
+net                 cell    function                                           cluster
+==================  ======  =================================================  ==============
+``eco21_flag01``    NAND2   ``flag0_n`` NAND ``flag1_n`` = entry_ta[1:0] != 0   7
+``eco21_none01``    INV     entry_ta[1:0] == 0                                  7
+``eco21_set_n``     AO22    ``count_we_n | (none01 & flag2_n)``, not the set    7
+``eco21_wdata14``   INV     wdata[14]                                           6
+``eco21_hold_n``    AO22    ``seen_n | (clear_sel & wdata14)``, not the hold    6
+``eco21_seen_d``    AOI22   ``~(reset | (set_n & hold_n))``, the next value     6
+``eco21_seen_n``    SDFH    QN of the register (D = ``seen_d``)                 6
+``eco21_seen_rd``   NOR2    ``~(status_sel_n | seen_n)`` = hit_status & seen    6
+``eco21_rd14_n``    NAND2   ``~(serve & seen_rd)``                              6
+``eco21_old14_n``   INV     not the 2.0 D of ``rdata_q[14]``                    6
+``eco21_read14``    NAND2   2.0 D of bit 14 OR ``serve & seen_rd``              6
+``eco21_read0``     AO22    2.0 D of bit 0 OR ``serve & id_sel``                5
+==================  ======  =================================================  ==============
+
+``entry_ta`` is at most 4, so its three bits are all 0 exactly when no flagged byte is
+counted, and ``eco21_set_n`` is 1 unless ``count_we`` is high with a flagged byte.
+``eco21_read14`` and ``eco21_read0`` take over the D pins of ``rdata_q[14]`` and
+``rdata_q[0]``, so the 2.0 nets that fed those pins now feed only the new cells, and
+no 2.0 cell is left without a load. Twelve of the 456 spares are used, with no BUF,
+OAI22 or XOR2.
+
+Tapped nets
+~~~~~~~~~~~
+
+The nets are found by their function. ``scripts/eco_taps.py search`` simulates every
+net of the 2.0 netlist (``build/flow/7_eco.v``) from random register and port values
+with the cells' Liberty functions, writes each role's reference from the RTL over the
+stored values of named registers, and lists every net that equals a reference or its
+complement in sixteen draws of 512 patterns, in which the request address runs through
+every word and dwells on the decoded ones. Each role has one match, its complement
+or a buffered copy, except the reset (sixteen copies of the reset tree) and the
+write data bit. For those the table takes the copy whose driver lies nearest the
+cluster, and the flop's own output.
+``make`` checks the table against the netlist before the ECO stage (``eco_taps.py
+check``) and fails on a mismatch; a table with ``serve`` and ``id_sel`` swapped is
+rejected (``make r2.1-taps-bad``).
+
+================  ============  ==============================================  ===========
+role              2.0 net       function                                        driver
+================  ============  ==============================================  ===========
+``count_we_n``    ``_43702_``   not ``count_we`` of the FIFO write side          NAND2
+``flag0_n``       ``_43718_``   not ``entry_ta[0]``                              FIFO write
+``flag1_n``       ``_43712_``   not ``entry_ta[1]``                              FIFO write
+``flag2_n``       ``_43721_``   not ``entry_ta[2]``                              FIFO write
+``wdata14_n``     ``_03206_``   QN of ``u_regs.u_port.wdata_q[14]_reg``         flop
+``clear_sel``     ``_39343_``   ``write & hit_status``, the sticky bits' clear  AND3
+``reset``         ``net6797``   not ``rst_n`` of the register file              buffer
+``status_sel_n``  ``_40349_``   not ``hit_status``                              NAND2
+``serve``         ``_40208_``   a request is served in this cycle               AND2
+``id_sel``        ``_40214_``   ``req_addr`` is 0x00F                           INV
+``read0``         ``_09043_``   D net of ``u_regs.u_file.rdata_q[0]_reg``        INV
+``read14``        ``_40347_``   D net of ``u_regs.u_file.rdata_q[14]_reg``       AO32
+================  ============  ==============================================  ===========
+
+Spares and distances
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage puts each group of cells in the nearest cluster that still holds a free
+spare of every type that the group needs, measured from the mean of the drivers and
+pins that it joins. The register group goes first, then the bit 0 read, then the set,
+whose anchor includes the register's cluster. Distances are Manhattan, centre to
+centre, on the 2.0 placement.
+
+=================  ==========  =======  ======================================  ==========
+net                spare       cluster  farthest pin it joins                   um
+=================  ==========  =======  ======================================  ==========
+``eco21_flag01``   spare_7_0   7        driver of ``flag0_n``                   14.9
+``eco21_none01``   spare_7_4   7        spare_7_9                               2.3
+``eco21_set_n``    spare_7_9   7        spare_6_7 (register group)              22.7
+``eco21_wdata14``  spare_6_4   6        ``wdata_q[14]`` flop                    22.1
+``eco21_hold_n``   spare_6_9   6        driver of ``clear_sel``                 12.2
+``eco21_seen_d``   spare_6_7   6        spare_7_9                               22.7
+``eco21_seen_n``   spare_6_11  6        scan enable buffer                      7.2
+``eco21_seen_rd``  spare_6_2   6        driver of ``status_sel_n``              14.7
+``eco21_rd14_n``   spare_6_0   6        driver of ``serve``                     11.6
+``eco21_old14_n``  spare_6_5   6        driver of ``read14``                    13.8
+``eco21_read14``   spare_6_1   6        ``rdata_q[14]`` D                       14.8
+``eco21_read0``    spare_5_9   5        driver of ``serve``                     28.8
+=================  ==========  =======  ======================================  ==========
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+The flop ``spare_6_11`` joins scan chain 23, one of the fifteen rclk chains of 180
+flops, between ``u_regs.u_file.drop_count_q[9]_reg`` and
+``u_regs.u_file.ta_bytes_q[12]_reg``, which lie 0.8 um from it. The script takes the
+position, among the shortest rclk chains and between two ungated flops, that adds
+least wire (0.3 um here). Its scan enable is the net of the flop after it. The rclk
+chains are then 180 and 181 flops long, as in 2.0 but with chain 23 at 181. The chain
+list is written again for the shift simulation, with the parity of each flop.
+
+Its clock pin joins ``clknet_leaf_118_rclk_domain_regs``, the ungated rclk leaf of
+that next flop, 4.3 um from the leaf buffer. The shift path into the next flop has no
+skew of its own then. The leaf gains one clock pin and a few um of wire, which moves
+its other sinks by less than a picosecond. The flop is the only new sink of the clock
+tree and the only exception in the ``[frozen]`` table. No clock cell changes.
+
+Timing
+~~~~~~
+
+The new paths and their slack are given below from the sign-off command's extraction
+of the routed 2.1 layout (run ``eco21``, runs/eco21.rst). The budget is the 2.0 slack
+of the paths that the new cells extend: 138 ps at SS on ``count_we_n`` into the count,
+55 ps into ``rdata_q[0]`` and 63 ps into ``rdata_q[14]``, against one or two LVT gate
+delays (15 to 30 ps at SS) and up to 23 um of wire for each.
+
+Hold at FF is met by the cells themselves. The fastest new path, from the flop's
+``QN`` through two gates back to its D, has no skew, and the scan path to the next flop
+shares its leaf. Every other new path starts at a 2.0 register on another leaf and
+passes at least two gates.
+
+What metal alone cannot do
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing of this function needs a new cell. Repair is limited to spares: a hold miss
+could take BUF and INV spares of the same clusters as delay, and a slew or setup miss
+a BUFx4 spare. A miss that the spares cannot mend would need a base-layer change,
+which this release does not allow, and would stay open in signoff/pending.
+
+Routing and sign-off
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage (``flow/eco_spares.tcl``, ``8_spares``) reads ``build/flow/7_eco.odb``,
+clears dont_touch on the used spares and their tie nets, moves their inputs off the tie
+nets, proves that no cell was added, removed, moved or resized, and clears the wires of
+the changed nets: the tapped nets, the new nets, the three tie nets, the scan link, the
+scan enable and the clock leaf. The detailed route (``flow/eco_spares_route.tcl``) then
+routes those nets from their incremental global route. It runs a session per attempt,
+as the 2.0 ECO stage does, and a net that an attempt names as without pin access is
+routed again by the next and named in the log. Fill is not touched.
+
+``signoff/lakina_rcd_950_r2_1.toml`` judges ``build/r2.1/flow/8_spares`` against the
+locked ``lakina_rcd_950`` limits, with a ``[frozen]`` table against
+``build/flow/7_eco.odb`` that keeps ``base_layers``, ``pins``, ``pin_order``,
+``outline`` and ``clock_tree``, and the goals ``cells_added`` and ``cells_removed`` at
+0. Its figures are recorded under its own name in runs/signoff.csv. ``make signoff``
+builds and signs off 2.0, then 2.1 by this ECO, and runs the views and own checks of
+each.
+
+Release 1.1 functional ECO
+--------------------------
 Release 1.1 adds the read-only register ``TA_BYTES`` (0x00A) for the drive firmware's
 defect log and changes ``ID`` to 0x52434402 (:doc:`interface`, section TA byte count).
 It goes in as a functional ECO on the signed-off layout of release 1.0: the 1.0 cells
 stay where they are, the new logic goes into free sites, and only the nets that change
 are routed again.
 
-The scripts, patches and configuration named here are those of release 1.1's commit
+The scripts, patches and configuration named in this section are those of release 1.1's commit
 (c7be181). Release 2.0 folds the patches into the sources, and ``make signoff-r1.1``
 builds release 1.1 from that commit under ``build/release/r1.1``.
 
 Sources
--------
+~~~~~~~
 
 The frozen RTL in rtl/ and the 1.0 stage scripts stay as they are, so that make keeps
 rebuilding the 1.0 layout from them. The change is held in eco/r1.1/ as patches:
@@ -32,7 +234,7 @@ file                        contents
 applies both patches there. A patch that does not apply stops the build.
 
 Start and synthesis
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 The ECO starts from the 1.0 layout that make rebuilds, ``build/flow/7_eco.odb``, and
 from the 1.0 synthesized netlist ``build/flow/1_synth.v``. The 1.1 RTL is synthesized
@@ -41,7 +243,7 @@ keep the names of their register bits in both netlists, which the ECO and the
 equivalence check match on. Gate and net names are not matched.
 
 Logic that differs
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The endpoints are the flop data pins, the clock gate enables, the SRAM input pins and
 the output ports. The leaves are the flop outputs, the SRAM outputs, the input ports and
@@ -81,7 +283,7 @@ counts a port as a load and stops at registers, SRAMs, clock nets and cells with
 outputs. The script records the cells added and removed and the nets routed again.
 
 Frozen against 1.0
-------------------
+~~~~~~~~~~~~~~~~~~
 
 * Every 1.0 cell that stays keeps its place and orientation. New cells are placed in
   sites freed of fill, near the pins that they connect, and legalized with every 1.0
@@ -109,7 +311,7 @@ Frozen against 1.0
   named.
 
 Sign-off
---------
+~~~~~~~~
 
 ``signoff/lakina_rcd_r1_1.toml`` judges ``build/r1.1/flow/9_function_eco``. It includes
 the same locked limits as 1.0 and adds a ``[frozen]`` table against ``build/flow/7_eco.odb`` that keeps placement, pins,

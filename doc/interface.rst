@@ -173,6 +173,50 @@ A closing entry presented before that counts, even if the direct reset has alrea
 stopped its write into the FIFO, and a ``TA_BYTES`` read then returns the previous or
 the new count, never another value.
 
+Changes of release 2.1
+----------------------
+
+Release 2.1 adds one sticky status bit and a new ``ID``. Every other port, register
+and rule above is unchanged.
+
+=======  ================  ======  =========================================================
+addr     name              access  fields
+=======  ================  ======  =========================================================
+0x008    STATUS            mixed   as above, and [14] TA_SEEN, sticky, write 1 to clear
+0x00F    ID                ro      0x52434403
+=======  ================  ======  =========================================================
+
+``TA_SEEN`` tells the drive firmware that a TA-flagged byte has passed since it last
+cleared the bit, so that a sector with flagged bytes cannot go unseen between two
+reads of ``TA_BYTES``. It is set by every byte that ``TA_BYTES`` counts: in each rclk
+cycle in which the write side of the output FIFO counts at least one byte with its TA
+flag, the bit is 1 from the next cycle on. This includes the bytes of a sector that
+is later cut by a reset and never completed, and a closing entry that is counted
+while ``crst_n`` already blocks its write into the FIFO (see TA byte count). A sector
+that is dropped whole writes nothing and sets nothing.
+
+The bit follows the rules of the other sticky bits. A write to ``STATUS`` with bit 14
+set clears it, a write with bit 14 clear leaves it, and a byte counted in the cycle of
+a clearing write keeps it set. Writes of bits 8 to 13 and of bit 14 do not affect each
+other.
+
+A read that the rclk domain handles in the cycle in which a flagged byte is counted
+returns the previous value of ``TA_SEEN``, and a read handled in any later cycle
+returns 1. Seen from the ports, a ``STATUS`` read requested after the ``cb_last`` of a
+sector with ``cb_ta`` on some byte returns 1, unless the bit was cleared after the
+byte was counted.
+
+==============  ===============================================================
+reset alone     effect on ``TA_SEEN``
+==============  ===============================================================
+``rrst_n``      cleared, as every register; 0 from the first cycle after the
+                reset ends until a flagged byte is counted
+``crst_n``      unchanged; no byte is counted while the write side is in reset,
+                so nothing sets it then
+``regrst_n``    unchanged; a clearing write cut by the reset may or may not have
+                been carried out, as for every register
+==============  ===============================================================
+
 Resets alone
 ------------
 

@@ -318,6 +318,15 @@ Release 1.1 added ``TA_BYTES`` and the new ``ID`` as a functional ECO on the rel
 folds that patch into rtl/, which is frozen again for the 950 MHz layout once the
 changes for speed (see Timing) are in.
 
+Release 2.1 adds the sticky bit ``TA_SEEN`` (``STATUS[14]``) and the ``ID`` 0x52434403
+as a metal-only ECO on the release 2.0 layout, built from its spare cells, with the
+change held as patches on the 2.0 RTL (:doc:`eco`, :doc:`interface`). The write side of
+the output FIFO gives the register file a set in each cycle in which its TA byte count
+adds a flagged byte, that is ``count_we`` with a nonzero ``entry_ta``. The register file
+holds the bit beside the other sticky bits, under the same clear and set rule and the
+same synchronous reset. The rclk domain therefore clears it with ``rrst_n`` alone. The
+2.0 RTL, bench and layout stay as they are.
+
 Clocks, modes and resets
 ------------------------
 

@@ -43,14 +43,15 @@ while {1} {
   array unset next
   incr passes
 }
-# CELLS OF A FUNCTIONAL ECO
-# Cells that an ECO's record lists as added are drawn in a colour of their own.
+# CELLS OF AN ECO
+# Cells that an ECO's record lists as added, or as spares that it used, are drawn in
+# a colour of their own.
 if {[info exists ::env(PICTURE_ADDED)]} {
   foreach changes $::env(PICTURE_ADDED) {
     set channel [open $changes]
     foreach line [split [read $channel] \n] {
       # Names keep their escaped brackets, so the line is split as text, not as a list.
-      if {![regexp {^added (\S+) } $line -> name]} { continue }
+      if {![regexp {^(?:added|spare \S+) (\S+) } $line -> name]} { continue }
       set inst [$block findInst $name]
       if {$inst eq "NULL"} { error "picture: no cell $name of $changes" }
       set unit_of($inst) eco
