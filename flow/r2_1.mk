@@ -125,4 +125,8 @@ signoff-r2.1: $(R21_FINAL).gds $(R21_FLOW)/1_synth.v $(R21_SRC)/.done
 	{ $(MAKE) --no-print-directory -j $(VIEWS_JOBS) $(R21_CHECK_ARGS) views-compare \
 	  && $(MAKE) --no-print-directory $(R21_CHECK_ARGS) views-compare-bad; } || status=1; \
 	$(MAKE) --no-print-directory -k $(R21_CHECK_ARGS) own-checks || status=1; \
+	$(MAKE) --no-print-directory -k r2.1-gds-compare r2.1-gds-compare-bad r2.1-lef-compare r2.1-lef-compare-bad \
+	  || status=1; \
 	exit $$status
+
+include flow/compare.mk
