@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had only the requirements and
 the plan, each working concrete cases through it. A second set of cases (S1 to S6) came
 from a later reading of the plan. Release 1.1's specification section and ECO plan got
-one reader (E1 to E8), and so did release 2.0's plan for 950 MHz (F1 to F9). Each fault below was checked against the plan and the
+one reader (E1 to E8), and so did release 2.0's plan for 950 MHz (F1 to F9) and release
+2.1's specification change and ECO plan (G1 to G7). Each fault below was checked against the plan and the
 kit, and the specification (:doc:`plan`) carries the fix. The last column names the
 bench run (``+test=NAME`` of the top-level testbench), model test or flow run that
 covers the case. The run records in runs/ and the README give the results.
@@ -355,3 +356,88 @@ write, a read in the update cycle and either side of it, and the 13-bit width.
      - minor
      - Changed to 950 MHz.
      - none needed
+
+Release 2.1
+-----------
+
+The section Changes of release 2.1 of :doc:`interface` and the first ECO plan for
+``TA_SEEN`` (:doc:`eco`) were read by one reader who had only the requirements, the
+interface and the plan, with the 2.0 RTL, netlist and constraints for reference. The
+reader evaluated the spare netlist against the interface rules over 6,144 input
+combinations, with reset, write 1 to clear and the hold of the read data register,
+and found no mismatch. A gate input changed on purpose gave 72. The reader also worked
+a set against a clear in the same cycle and either side, writes of 0 to bit 14 and of
+bits 8 to 13, the read in the cycle of a set and the next, ``rrst_n`` and ``regrst_n``
+alone, and the scan stitch (chain 23 at 181 flops, parities after the flop inverted),
+which hold as planned. The timing figures below are the reader's own estimates on the
+2.0 and 2.1 databases, not sign-off's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - G1
+     - In scan shift the request words come from regclk flops that sclk reaches about
+       80 ps before the rclk flops at FF. The first plan read the write data bit from
+       the flop's own output, through three gates into the new flop: about -16 ps of
+       hold, and down to -69 ps with 2.0's clock insertion. The 2.0 bits of the same
+       word pass six hold buffers.
+     - serious
+     - The write data is taken after 2.0's hold buffers, and the clear term passes an
+       XOR2 with one input tied low and a BUFx4 as delay, all spares of cluster 6.
+     - sign-off hold in shift at FF on the 2.1 layout (``eco21b``); the first layout
+       ``eco21`` is kept as the failing run
+   * - G2
+     - ``rdata_q[0]`` and ``rdata_q[14]`` had 55 and 63 ps on the request-word bound
+       in 2.0. The first plan added an AO22 and its wire to bit 0 (about 50 ps) and an
+       inverter and two NAND2 with the load on the AO32 to bit 14 (about 68 ps).
+     - serious
+     - Bit 0 of ``ID`` is set in the register front end, in ``reg_rdata_q[0]`` on
+       regclk, from the address decode and the front end's load enable, with the
+       5 ns period. Bit 14 is one AO22 beside the 2.0 cone, whose D net it takes over.
+       The RTL patch describes both.
+     - sign-off setup in func and capture at SS on ``eco21b``; equivalence with the
+       patched RTL
+   * - G3
+     - The ECO stage timed the changed nets on global-route estimates with a clock
+       latency of its own (179 to 215 ps at SS against 336 ps extracted), and
+       reported +197 ps where the path missed. It wrote its database regardless.
+     - serious
+     - The stage's report is an estimate and is marked so. The check is the sign-off
+       command's timing on its own extraction of the routed ECO layout, which ``make
+       signoff`` runs, and the ECO is judged on that.
+     - sign-off ``slack`` on each 2.1 layout
+   * - G4
+     - The ``crst_n`` row said that nothing sets the bit while the write side is in
+       reset, but the write side counts until its synchronous reset, two rclk edges
+       after the assertion, so a flagged closing entry or a new first entry counted
+       in those cycles sets it.
+     - minor
+     - The row gives those two edges.
+     - top-level ``reset_cclk`` run and the FIFO unit bench's reset runs
+   * - G5
+     - "A read in any later cycle returns 1" was false after a later clear or
+       ``rrst_n``.
+     - minor
+     - Worded with both exceptions.
+     - top-level ``regs`` run
+   * - G6
+     - Nothing said that only counted bytes set the bit, or that it can lead the byte
+       port under back-pressure or a ``crst_n`` cut.
+     - minor
+     - Both are stated.
+     - top-level ``workload`` and ``marks`` runs (no flagged byte, no set); ``gaps``
+       run with back-pressure
+   * - G7
+     - The plan's distance table disagreed with the stage's log, and its timing section
+       named figures that did not exist yet.
+     - minor
+     - Distances are taken from the stage's record, and the timing section gives
+       sign-off's figures of the run that the ECO was judged on.
+     - runs/eco21.rst
+

@@ -23,7 +23,8 @@ eco/r2.1/:
 file                contents
 ==================  ==================================================================
 ``rtl.patch``       the set term in ``rcd_fifo_write``, the wider sticky register and
-                    its read in ``rcd_reg_file``, the ports between them, the new ``ID``
+                    its read in ``rcd_reg_file``, the ports between them, bit 0 of
+                    ``ID`` in the front end ``rcd_reg_port``
 ``tests.patch``     top-level testbench cases, four-state run, unit benches
 ``model.patch``     reference model and its unit test
 ``design.json``     the design description of 2.1, naming the patched copy
@@ -47,41 +48,54 @@ register. Three terms are needed:
   ``set | (seen & ~(clear_sel & wdata[14]))``;
 * the reads: ``STATUS`` returns the register in bit 14, and ``ID`` gains bit 0.
 
-The read data register ``rdata_q`` loads only in a cycle that serves a request, and
-its D nets already carry that hold. The new terms are therefore ORed onto the D nets
-of bits 0 and 14 under ``serve``: bit 0 takes ``serve & id_sel``, and bit 14 takes
-``serve & hit_status & seen``. ``ID`` is the only register that reads 1 in bit 0
-through that term, and ``STATUS`` read 0 in bit 14 before, so both are exact.
+The read data register ``rdata_q`` of the register file loads only in a cycle that
+serves a request, and its D nets already carry that hold. Bit 14 is ORed onto the D
+net of ``rdata_q[14]`` under ``serve``, as ``serve & hit_status & seen``. ``STATUS``
+read 0 in bit 14 before, so the term is exact. Bit 0 of ``ID`` is set one register
+later, in the front end's ``reg_rdata_q[0]`` on regclk, as ``load & id_sel``, where
+``load`` is the front end's own load enable (its reset and ``done``). The request
+address is held through the handshake, so the decode is the one that the register file
+served. ``rdata_q[0]`` has 55 ps left on the request-word bound in 2.0, less than one
+more gate and its wire, and ``reg_rdata_q[0]`` has the 5 ns period (review finding G2).
+The RTL patch puts the bit there too.
 
 The spare flop (``SDFHx1``) has no reset pin and one output, ``QN``. It stores the
 bit itself, so that the equivalence check matches it to the RTL register without an
 inversion, and the logic reads its complement ``seen_n``. The spare types are NAND2,
 NOR2, INV, BUF, AOI22, OAI22, AO22, XOR2 and SDFH, with no tie-high cell. An AO22
-with its inputs paired serves as an OR, and an AOI22 so paired as a NOR.
+with its inputs paired serves as an OR, an AOI22 so paired as a NOR, and an XOR2 with
+one input left on the tie net as a buffer.
 
-==================  ======  =================================================  ==============
-net                 cell    function                                           cluster
-==================  ======  =================================================  ==============
-``eco21_flag01``    NAND2   ``flag0_n`` NAND ``flag1_n`` = entry_ta[1:0] != 0   7
+In scan shift the request words and the decodes come from regclk flops that sclk
+reaches about 80 ps before the rclk flops at FF, and 2.0 pads those paths with hold
+buffers (review finding G1). The write data bit is therefore taken after 2.0's hold
+buffers of ``wdata_q[14]``, and the clear term passes the XOR2 and the BUFx4 of the
+cluster before it reaches the register's next value.
+
+=================== ======  ==================================================  =======
+net                 cell    function                                            cluster
+=================== ======  ==================================================  =======
+``eco21_flag01``    NAND2   ``flag0_n`` NAND ``flag1_n``, entry_ta[1:0] != 0    7
 ``eco21_none01``    INV     entry_ta[1:0] == 0                                  7
 ``eco21_set_n``     AO22    ``count_we_n | (none01 & flag2_n)``, not the set    7
-``eco21_wdata14``   INV     wdata[14]                                           6
-``eco21_hold_n``    AO22    ``seen_n | (clear_sel & wdata14)``, not the hold    6
+``eco21_seen_p``    INV     the register's value                                6
+``eco21_clear_n``   NAND2   not ``clear_sel & wdata14``                         6
+``eco21_clear_d1``  XOR2    ``clear_n`` (second input tied low), hold delay     6
+``eco21_clear_d2``  BUF     ``clear_n``, hold delay                             6
+``eco21_hold_n``    NAND2   not ``seen & ~(clear_sel & wdata14)``               6
 ``eco21_seen_d``    AOI22   ``~(reset | (set_n & hold_n))``, the next value     6
 ``eco21_seen_n``    SDFH    QN of the register (D = ``seen_d``)                 6
-``eco21_seen_rd``   NOR2    ``~(status_sel_n | seen_n)`` = hit_status & seen    6
-``eco21_rd14_n``    NAND2   ``~(serve & seen_rd)``                              6
-``eco21_old14_n``   INV     not the 2.0 D of ``rdata_q[14]``                    6
-``eco21_read14``    NAND2   2.0 D of bit 14 OR ``serve & seen_rd``              6
-``eco21_read0``     AO22    2.0 D of bit 0 OR ``serve & id_sel``                5
-==================  ======  =================================================  ==============
+``eco21_seen_rd``   NOR2    ``~(status_sel_n | seen_n)``, hit_status & seen     6
+``eco21_read14``    AO22    2.0 D of ``rdata_q[14]`` OR ``serve & seen_rd``     6
+``eco21_read0``     AO22    2.0 D of ``reg_rdata_q[0]`` OR ``load & id_sel``    5
+=================== ======  ==================================================  =======
 
 ``entry_ta`` is at most 4, so its three bits are all 0 exactly when no flagged byte is
 counted, and ``eco21_set_n`` is 1 unless ``count_we`` is high with a flagged byte.
 ``eco21_read14`` and ``eco21_read0`` take over the D pins of ``rdata_q[14]`` and
-``rdata_q[0]``, so the 2.0 nets that fed those pins now feed only the new cells, and
-no 2.0 cell is left without a load. Twelve of the 456 spares are used, with no BUF,
-OAI22 or XOR2.
+``reg_rdata_q[0]``, so the 2.0 nets that fed those pins now feed only the new cells,
+and no 2.0 cell is left without a load. Thirteen of the 456 spares are used, with no
+OAI22.
 
 Tapped nets
 ~~~~~~~~~~~
@@ -91,30 +105,32 @@ net of the 2.0 netlist (``build/flow/7_eco.v``) from random register and port va
 with the cells' Liberty functions, writes each role's reference from the RTL over the
 stored values of named registers, and lists every net that equals a reference or its
 complement in sixteen draws of 512 patterns, in which the request address runs through
-every word and dwells on the decoded ones. Each role has one match, its complement
-or a buffered copy, except the reset (sixteen copies of the reset tree) and the
-write data bit. For those the table takes the copy whose driver lies nearest the
-cluster, and the flop's own output.
-``make`` checks the table against the netlist before the ECO stage (``eco_taps.py
-check``) and fails on a mismatch; a table with ``serve`` and ``id_sel`` swapped is
-rejected (``make r2.1-taps-bad``).
+every word and dwells on the decoded ones. Each role has one match or its complement,
+except the reset (sixteen copies in the reset tree), ``serve`` (its buffered
+complements) and the write data bit (the copies along its hold buffers). For the reset
+the table takes the copy whose driver lies nearest the cluster, and for the write data
+the last copy of the hold chain that has the bit's own polarity. ``make`` checks the
+table against the netlist before the ECO stage (``eco_taps.py check``) and fails on a
+mismatch; a table with ``serve`` and ``id_sel`` swapped is rejected (``make
+r2.1-taps-bad``).
 
-================  ============  ==============================================  ===========
-role              2.0 net       function                                        driver
-================  ============  ==============================================  ===========
-``count_we_n``    ``_43702_``   not ``count_we`` of the FIFO write side          NAND2
-``flag0_n``       ``_43718_``   not ``entry_ta[0]``                              FIFO write
-``flag1_n``       ``_43712_``   not ``entry_ta[1]``                              FIFO write
-``flag2_n``       ``_43721_``   not ``entry_ta[2]``                              FIFO write
-``wdata14_n``     ``_03206_``   QN of ``u_regs.u_port.wdata_q[14]_reg``         flop
-``clear_sel``     ``_39343_``   ``write & hit_status``, the sticky bits' clear  AND3
-``reset``         ``net6797``   not ``rst_n`` of the register file              buffer
-``status_sel_n``  ``_40349_``   not ``hit_status``                              NAND2
-``serve``         ``_40208_``   a request is served in this cycle               AND2
-``id_sel``        ``_40214_``   ``req_addr`` is 0x00F                           INV
-``read0``         ``_09043_``   D net of ``u_regs.u_file.rdata_q[0]_reg``        INV
-``read14``        ``_40347_``   D net of ``u_regs.u_file.rdata_q[14]_reg``       AO32
-================  ============  ==============================================  ===========
+================  ============  ================================================  ==========
+role              2.0 net       function                                          driver
+================  ============  ================================================  ==========
+``count_we_n``    ``_43702_``   not ``count_we`` of the FIFO write side            NAND2
+``flag0_n``       ``_43718_``   not ``entry_ta[0]``                                FIFO write
+``flag1_n``       ``_43712_``   not ``entry_ta[1]``                                FIFO write
+``flag2_n``       ``_43721_``   not ``entry_ta[2]``                                FIFO write
+``wdata14``       ``net8590``   ``req_wdata[14]`` after 2.0's hold buffers         hold8590
+``clear_sel``     ``_39343_``   ``write & hit_status``, the sticky bits' clear    AND3
+``reset``         ``net6797``   not ``rst_n`` of the register file                buffer
+``status_sel_n``  ``_40349_``   not ``hit_status``                                NAND2
+``serve``         ``_40208_``   a request is served in this cycle                 AND2
+``read14``        ``_40347_``   D net of ``u_regs.u_file.rdata_q[14]_reg``         AO32
+``id_sel``        ``_40214_``   ``req_addr`` is 0x00F                             INV
+``front_load``    ``_10062_``   ``reg_rdata_q`` loads (front end reset and done)  front end
+``front_read0``   ``_09313_``   D net of ``u_regs.u_port.reg_rdata_q[0]_reg``      OAI22
+================  ============  ================================================  ==========
 
 Spares and distances
 ~~~~~~~~~~~~~~~~~~~~
@@ -122,25 +138,33 @@ Spares and distances
 The ECO stage puts each group of cells in the nearest cluster that still holds a free
 spare of every type that the group needs, measured from the mean of the drivers and
 pins that it joins. The register group goes first, then the bit 0 read, then the set,
-whose anchor includes the register's cluster. Distances are Manhattan, centre to
-centre, on the 2.0 placement.
+whose anchor includes the register's cluster. The bit 0 group lands in cluster 5,
+because cluster 6's AO22 serves bit 14, and its 31 um of wire sit on a regclk path.
+Distances are Manhattan, centre to centre, on the 2.0 placement, to the driver of each
+input net and to the farthest load of the output net.
 
-=================  ==========  =======  ======================================  ==========
-net                spare       cluster  farthest pin it joins                   um
-=================  ==========  =======  ======================================  ==========
-``eco21_flag01``   spare_7_0   7        driver of ``flag0_n``                   14.9
-``eco21_none01``   spare_7_4   7        spare_7_9                               2.3
-``eco21_set_n``    spare_7_9   7        spare_6_7 (register group)              22.7
-``eco21_wdata14``  spare_6_4   6        ``wdata_q[14]`` flop                    22.1
-``eco21_hold_n``   spare_6_9   6        driver of ``clear_sel``                 12.2
-``eco21_seen_d``   spare_6_7   6        spare_7_9                               22.7
-``eco21_seen_n``   spare_6_11  6        scan enable buffer                      7.2
-``eco21_seen_rd``  spare_6_2   6        driver of ``status_sel_n``              14.7
-``eco21_rd14_n``   spare_6_0   6        driver of ``serve``                     11.6
-``eco21_old14_n``  spare_6_5   6        driver of ``read14``                    13.8
-``eco21_read14``   spare_6_1   6        ``rdata_q[14]`` D                       14.8
-``eco21_read0``    spare_5_9   5        driver of ``serve``                     28.8
-=================  ==========  =======  ======================================  ==========
+==================  ==========  =======  ==============================================
+net                 spare       cluster  distances (um)
+==================  ==========  =======  ==============================================
+``eco21_flag01``    spare_7_0   7        ``flag0_n`` 14.9, ``flag1_n`` 14.6
+``eco21_none01``    spare_7_4   7        1.6, output 2.3
+``eco21_set_n``     spare_7_9   7        ``count_we_n`` 18.2, ``flag2_n`` 18.1,
+                                         output 22.7 (cluster 6)
+``eco21_seen_p``    spare_6_4   6        flop 3.4, output 1.4
+``eco21_clear_n``   spare_6_0   6        ``clear_sel`` 8.8, ``wdata14`` 13.9
+``eco21_clear_d1``  spare_6_10  6        4.8, output 2.8
+``eco21_clear_d2``  spare_6_6   6        2.8, output 1.7
+``eco21_hold_n``    spare_6_1   6        1.4 and 1.7, output 2.2
+``eco21_seen_d``    spare_6_7   6        ``reset`` 3.8, ``eco21_set_n`` 22.7,
+                                         output 2.6
+``eco21_seen_n``    spare_6_11  6        clock leaf buffer 4.3, scan enable 7.2,
+                                         chain neighbours 0.8
+``eco21_seen_rd``   spare_6_2   6        ``status_sel_n`` 14.7, flop 4.5
+``eco21_read14``    spare_6_9   6        ``read14`` 11.6, ``serve`` 15.0,
+                                         ``rdata_q[14]`` 11.6
+``eco21_read0``     spare_5_9   5        ``front_read0`` 30.8, ``front_load`` 31.5,
+                                         ``id_sel`` 24.4, ``reg_rdata_q[0]`` 31.5
+==================  ==========  =======  ==============================================
 
 Clock and scan
 ~~~~~~~~~~~~~~

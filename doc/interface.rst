@@ -188,12 +188,16 @@ addr     name              access  fields
 
 ``TA_SEEN`` tells the drive firmware that a TA-flagged byte has passed since it last
 cleared the bit, so that a sector with flagged bytes cannot go unseen between two
-reads of ``TA_BYTES``. It is set by every byte that ``TA_BYTES`` counts: in each rclk
-cycle in which the write side of the output FIFO counts at least one byte with its TA
-flag, the bit is 1 from the next cycle on. This includes the bytes of a sector that
-is later cut by a reset and never completed, and a closing entry that is counted
-while ``crst_n`` already blocks its write into the FIFO (see TA byte count). A sector
-that is dropped whole writes nothing and sets nothing.
+reads of ``TA_BYTES``. It is set by every byte that ``TA_BYTES`` counts, and by no
+other: in each rclk cycle in which the write side of the output FIFO counts at least
+one byte with its TA flag, the bit is 1 from the next cycle on. This includes the
+bytes of a sector that is later cut by a reset and never completed, and a closing
+entry that is counted while ``crst_n`` already blocks its write into the FIFO (see TA
+byte count). A sector that is dropped whole writes nothing and sets nothing.
+
+The bit is set at the write side, so it can lead the byte port: with ``cb_ready`` held
+low, flagged bytes that wait in the FIFO have already set it, and a sector cut by
+``crst_n`` can set it with none of its bytes ever presented.
 
 The bit follows the rules of the other sticky bits. A write to ``STATUS`` with bit 14
 set clears it, a write with bit 14 clear leaves it, and a byte counted in the cycle of
@@ -201,18 +205,21 @@ a clearing write keeps it set. Writes of bits 8 to 13 and of bit 14 do not affec
 other.
 
 A read that the rclk domain handles in the cycle in which a flagged byte is counted
-returns the previous value of ``TA_SEEN``, and a read handled in any later cycle
-returns 1. Seen from the ports, a ``STATUS`` read requested after the ``cb_last`` of a
-sector with ``cb_ta`` on some byte returns 1, unless the bit was cleared after the
-byte was counted.
+returns the previous value of ``TA_SEEN``, and a read handled in a later cycle returns
+1 unless a clearing write or ``rrst_n`` came in between. Seen from the ports, without
+``rrst_n`` in between, a ``STATUS`` read requested after the ``cb_last`` of a sector
+with ``cb_ta`` on some byte returns 1, unless the bit was cleared after the byte was
+counted. With no TA-flagged byte counted since the last clear or reset, it reads 0.
 
 ==============  ===============================================================
 reset alone     effect on ``TA_SEEN``
 ==============  ===============================================================
 ``rrst_n``      cleared, as every register; 0 from the first cycle after the
                 reset ends until a flagged byte is counted
-``crst_n``      unchanged; no byte is counted while the write side is in reset,
-                so nothing sets it then
+``crst_n``      not cleared; the write side counts bytes until its synchronous
+                reset, two rclk edges after the assertion, so a flagged entry
+                presented in those cycles still sets it; after that nothing
+                sets it until the write side is ready again
 ``regrst_n``    unchanged; a clearing write cut by the reset may or may not have
                 been carried out, as for every register
 ==============  ===============================================================

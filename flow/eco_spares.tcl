@@ -36,20 +36,28 @@ close $channel
 
 # SPARE NETLIST
 # Output net, cell type, inputs as pin and net. A net is a tapped role or an eco21_
-# net made here. The flop's clock, scan input and scan enable are joined below.
+# net made here, and an input that is not listed stays on its tie net. The flop's
+# clock, scan input and scan enable are joined below.
+# In scan shift the write data and the clear select come from regclk flops that sclk
+# reaches about 80 ps before the rclk flops at FF, so the clear term passes an XOR2
+# with one input tied low and a buffer, as hold delay.
+# Bit 0 of ID is set in the register front end on regclk, where reg_rdata_q has the
+# 5 ns period, because rdata_q[0] in the rclk domain has 55 ps left on the
+# request-word bound, less than one more gate and its wire.
 set groups {
   seen {
-    eco21_wdata14  INV   {A wdata14_n}
-    eco21_hold_n   AO22  {A1 eco21_seen_n A2 eco21_seen_n B1 clear_sel B2 eco21_wdata14}
+    eco21_seen_p   INV   {A eco21_seen_n}
+    eco21_clear_n  NAND2 {A clear_sel B wdata14}
+    eco21_clear_d1 XOR2  {A eco21_clear_n}
+    eco21_clear_d2 BUF   {A eco21_clear_d1}
+    eco21_hold_n   NAND2 {A eco21_seen_p B eco21_clear_d2}
     eco21_seen_d   AOI22 {A1 reset A2 reset B1 eco21_set_n B2 eco21_hold_n}
     eco21_seen_n   SDFH  {D eco21_seen_d}
     eco21_seen_rd  NOR2  {A status_sel_n B eco21_seen_n}
-    eco21_rd14_n   NAND2 {A serve B eco21_seen_rd}
-    eco21_old14_n  INV   {A read14}
-    eco21_read14   NAND2 {A eco21_old14_n B eco21_rd14_n}
+    eco21_read14   AO22  {A1 read14 A2 read14 B1 serve B2 eco21_seen_rd}
   }
   read0 {
-    eco21_read0    AO22  {A1 read0 A2 read0 B1 serve B2 id_sel}
+    eco21_read0    AO22  {A1 front_read0 A2 front_read0 B1 front_load B2 id_sel}
   }
   flag {
     eco21_flag01   NAND2 {A flag0_n B flag1_n}
@@ -58,7 +66,7 @@ set groups {
   }
 }
 set redirected {
-  eco21_read0  {u_regs.u_file.rdata_q[0]_reg D}
+  eco21_read0  {u_regs.u_port.reg_rdata_q[0]_reg D}
   eco21_read14 {u_regs.u_file.rdata_q[14]_reg D}
 }
 
@@ -389,7 +397,7 @@ foreach entry $used {
 estimate_parasitics -global_routing
 puts "ECO21 after (global route parasitics)"
 report_corner_slack
-foreach pin [list [$flop getName]/D {u_regs.u_file.rdata_q[0]_reg/D} {u_regs.u_file.rdata_q[14]_reg/D}] {
+foreach pin [list [$flop getName]/D {u_regs.u_port.reg_rdata_q[0]_reg/D} {u_regs.u_file.rdata_q[14]_reg/D}] {
   report_checks -through [get_pins $pin] -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1
   report_checks -through [get_pins $pin] -path_delay min -corner fast -digits 1
 }
