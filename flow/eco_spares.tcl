@@ -43,7 +43,10 @@ close $channel
 # with one input tied low and a buffer, as hold delay.
 # Bit 0 of ID is set in the register front end on regclk, where reg_rdata_q has the
 # 5 ns period, because rdata_q[0] in the rclk domain has 55 ps left on the
-# request-word bound, less than one more gate and its wire.
+# request-word bound, less than one more gate and its wire. Bit 14 joins the
+# register term of rdata_q[14]'s last gate, which has 177 ps left, where its D net
+# has 63: that gate ANDs the term with serve and with a select that is high for
+# STATUS, so the term needs only hit_status and the register.
 set groups {
   seen {
     eco21_seen_p   INV   {A eco21_seen_n}
@@ -54,7 +57,7 @@ set groups {
     eco21_seen_d   AOI22 {A1 reset A2 reset B1 eco21_set_n B2 eco21_hold_n}
     eco21_seen_n   SDFH  {D eco21_seen_d}
     eco21_seen_rd  NOR2  {A status_sel_n B eco21_seen_n}
-    eco21_read14   AO22  {A1 read14 A2 read14 B1 serve B2 eco21_seen_rd}
+    eco21_read14   AO22  {A1 read14_term A2 read14_term B1 eco21_seen_rd B2 eco21_seen_rd}
   }
   read0 {
     eco21_read0    AO22  {A1 front_read0 A2 front_read0 B1 front_load B2 id_sel}
@@ -66,8 +69,8 @@ set groups {
   }
 }
 set redirected {
-  eco21_read0  {u_regs.u_port.reg_rdata_q[0]_reg D}
-  eco21_read14 {u_regs.u_file.rdata_q[14]_reg D}
+  eco21_read0  {pin u_regs.u_port.reg_rdata_q[0]_reg D}
+  eco21_read14 {loads read14_term}
 }
 
 # Where each group's cells join the layout: the drivers of the tapped nets and the
@@ -82,6 +85,22 @@ proc net_driver_point {net} {
   }
   error "ECO21: net [$net getName] has no driver"
 }
+# A redirected output takes over one pin of a 2.0 cell, or every 2.0 load of a
+# tapped net, which the new cell then drives instead.
+proc redirected_pins {target} {
+  global tap
+  lassign $target kind name pin
+  if {$kind eq "pin"} { return [list [[db_inst $name] findITerm $pin]] }
+  set pins {}
+  foreach iterm [$tap($name) getITerms] {
+    if {[$iterm isInputSignal] && ![string match $::env(SPARE_PREFIX)_* [[$iterm getInst] getName]]} {
+      lappend pins $iterm
+    }
+  }
+  if {$pins eq {}} { error "ECO21: net [$tap($name) getName] of $name has no load to take over" }
+  return $pins
+}
+
 proc db_inst {name} {
   set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
   if {$inst eq "NULL"} { error "ECO21: no cell $name" }
@@ -140,9 +159,8 @@ foreach group {seen read0 flag} {
     }
   }
   foreach {output target} $redirected {
-    if {[lsearch -exact $gates $output] >= 0} {
-      lappend points [pin_point [[db_inst [lindex $target 0]] findITerm [lindex $target 1]]]
-    }
+    if {[lsearch -exact $gates $output] < 0} { continue }
+    foreach iterm [redirected_pins $target] { lappend points [pin_point $iterm] }
   }
   if {$group eq "flag"} { lappend points $cluster_centre($seen_cluster) }
   set sx 0
@@ -225,11 +243,12 @@ foreach entry $used {
   touch $net
 }
 foreach {output target} $redirected {
-  lassign $target name pin
-  set iterm [[db_inst $name] findITerm $pin]
-  touch [$iterm getNet]
-  $iterm disconnect
-  $iterm connect [eco_net $output]
+  foreach iterm [redirected_pins $target] {
+    touch [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [eco_net $output]
+    puts "ECO21 [[$iterm getInst] getName]/[[$iterm getMTerm] getName] now reads $output"
+  }
 }
 
 # SCAN STITCH

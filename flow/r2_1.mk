@@ -48,7 +48,7 @@ $(R21_FLOW)/taps.txt: $(B)/7_eco.v $(R21_TAPS) scripts/eco_taps.py
 .PHONY: r2.1-taps-bad
 r2.1-taps-bad: $(B)/7_eco.v $(R21_TAPS) scripts/eco_taps.py
 	@mkdir -p $(R21_FLOW)
-	awk -F'\t' -v OFS='\t' '$$1 == "serve" { $$2 = "_40214_" } $$1 == "id_sel" { $$2 = "_40208_" } { print }' \
+	awk -F'\t' -v OFS='\t' '$$1 == "front_load" { $$2 = "_40214_" } $$1 == "id_sel" { $$2 = "_10062_" } { print }' \
 	  $(R21_TAPS) > $(R21_FLOW)/taps_bad.tsv
 	@if python3 scripts/eco_taps.py check $(B)/7_eco.v $(R21_FLOW)/taps_bad.tsv $(FLOW_LIB_DIR) \
 	    > $(R21_FLOW)/taps_bad.log; then echo "TAPS BAD INPUT FAIL: accepted"; exit 1; fi

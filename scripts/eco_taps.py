@@ -209,10 +209,11 @@ def references(sim, draw):
     }
 
 
-# Roles defined by a pin rather than a function: the net on that pin.
+# Roles defined by a pin rather than a function: the net on that pin, or with a
+# third entry, the net on that input of the cell that drives the pin.
 PIN_ROLES = {
     'front_read0': ('u_regs.u_port.reg_rdata_q[0]_reg', 'D'),
-    'read14': ('u_regs.u_file.rdata_q[14]_reg', 'D'),
+    'read14_term': ('u_regs.u_file.rdata_q[14]_reg', 'D', 'A3'),
 }
 
 
@@ -257,10 +258,15 @@ def main():
         role, net = line.rstrip('\n').split('\t')[:2]
         roles.add(role)
         if role in PIN_ROLES:
-            register, pin = PIN_ROLES[role]
+            register, pin = PIN_ROLES[role][:2]
             actual = cells.get(register, (None, {}))[1].get(pin)
+            where = '%s/%s' % (register, pin)
+            if len(PIN_ROLES[role]) == 3 and actual in drivers:
+                gate = drivers[actual][0]
+                actual = cells[gate][1].get(PIN_ROLES[role][2])
+                where = '%s/%s, driver of %s' % (gate, PIN_ROLES[role][2], where)
             good = actual == net
-            print('TAP %-12s %-12s %s' % (role, net, 'ok' if good else 'MISMATCH: %s/%s is on %s' % (register, pin, actual)))
+            print('TAP %-12s %-12s %s' % (role, net, 'ok' if good else 'MISMATCH: %s is on %s' % (where, actual)))
         elif role in draws[0][1]:
             if net not in drivers:
                 good = False

@@ -133,7 +133,7 @@ diff -ru a/rtl/rcd_reg_file.sv b/rtl/rcd_reg_file.sv
        end else begin
          status_q <= status_q | status_set;
        end
-@@ -249,7 +250,7 @@
+@@ -249,10 +250,10 @@
          ADDR_TA_THRESH:    read_value = {1'b0, t_off_q, 1'b0, t_on_q};
          ADDR_GAP_LIMIT:    read_value = {16'd0, gap_limit_q};
          ADDR_DELAY:        read_value = {21'd0, delay_q};
@@ -141,7 +141,52 @@ diff -ru a/rtl/rcd_reg_file.sv b/rtl/rcd_reg_file.sv
 +        ADDR_STATUS:       read_value = {17'd0, status_q, 7'd0, busy};
          ADDR_DROP_COUNT:   read_value = {16'd0, drop_count_q};
          ADDR_TA_BYTES:     read_value = {19'd0, ta_bytes_q};
-         ADDR_ID:           read_value = ID_VALUE;
+-        ADDR_ID:           read_value = ID_VALUE;
++        ADDR_ID:           read_value = {ID_VALUE[31:1], 1'b0};  // bit 0 is set in the front end
+         default:           read_value = '0;
+       endcase
+     end
+diff -ru a/rtl/rcd_reg_port.sv b/rtl/rcd_reg_port.sv
+--- a/rtl/rcd_reg_port.sv
++++ b/rtl/rcd_reg_port.sv
+@@ -16,6 +16,8 @@
+   output logic [31:0] reg_rdata
+ );
+ 
++  import rcd_pkg::*;
++
+   logic        req_q;
+   logic        we_q;
+   logic [11:0] addr_q;
+@@ -24,6 +26,7 @@
+   logic [31:0] reg_rdata_q;
+   logic        take;
+   logic        done;
++  logic        id_read;
+ 
+   // A new request is taken only once the acknowledge of the last one has gone low,
+   // and never in the reg_ack cycle, where the master still holds the old request.
+@@ -31,6 +34,11 @@
+   assign take = ~req_q & ~ack_sync & ~reg_ack_q & reg_req;
+   assign done = req_q & ack_sync;
+ 
++  // Bit 0 of ID is set here rather than in the register file, whose read data bit 0
++  // has no time to spare on the request-word bound. The address holds through the
++  // handshake, so it decodes the request that was served.
++  assign id_read = addr_q == ADDR_ID;
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       req_q <= 1'b0;
+@@ -40,7 +48,7 @@
+       reg_ack_q <= done;
+       if (done) begin
+         req_q <= 1'b0;
+-        reg_rdata_q <= ack_rdata;
++        reg_rdata_q <= {ack_rdata[31:1], ack_rdata[0] | id_read};
+       end else if (take) begin
+         req_q <= 1'b1;
+       end
 diff -ru a/rtl/rcd_regs.sv b/rtl/rcd_regs.sv
 --- a/rtl/rcd_regs.sv
 +++ b/rtl/rcd_regs.sv

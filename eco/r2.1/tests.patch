@@ -1174,7 +1174,7 @@ diff -ruN a/tests/unit/infra/run.sh b/tests/unit/infra/run.sh
    "rcd_reg_file.sv@st_dropped && drop_count_q != 16'hFFFF@st_dropped@regs@+test=status"
    "rcd_reg_file.sv@drop_count_q <= drop_count_q + 16'd1;@drop_count_q <= (drop_count_q + 16'd1) & 16'h7FFF;@regs@+test=status"
    "rcd_sram_32x46.sv@.ren_in    (rd_en),@.ren_in    (~rd_en),@fifo@+test=random"
-@@ -80,12 +84,22 @@
+@@ -80,12 +84,23 @@
    "rcd_reg_file.sv@ta_bytes_q <= '0;@ta_bytes_q <= ta_bytes_q;@regs@+test=ta_bytes"
    "rcd_fifo_write.sv@if (2'(n) <= ent_data[45:44]) begin@if (1'b1) begin@fifo@+test=random"
    "rcd_fifo_write.sv@ta_done_q <= count_we & (ent_last | close_early);@ta_done_q <= count_we & ent_last;@fifo@+test=overflow"
@@ -1187,6 +1187,7 @@ diff -ruN a/tests/unit/infra/run.sh b/tests/unit/infra/run.sh
 +  "rcd_reg_file.sv@status_q <= (status_q & ~req_wdata[14:8]) | status_set;@status_q <= (status_q & ~(req_wdata[14:8] | {1'b0, {6{req_wdata[14]}}})) | status_set;@regs@+test=seen"
 +  "rcd_reg_file.sv@read_value = {17'd0, status_q, 7'd0, busy};@read_value = {18'd0, status_q[13:8], 7'd0, busy};@regs@+test=seen"
 +  "rcd_reg_file.sv@status_q <= '0;@status_q <= {status_q[14], 6'd0};@regs@+test=resets"
++  "rcd_reg_port.sv@ack_rdata[0] | id_read@ack_rdata[0]@regs@+test=map"
  )
  
  # BAD BENCH INPUTS
