@@ -11,13 +11,15 @@ R21_COPIED   := rtl tb tests model scripts
 .PHONY: r2.1-sources r2.1-synth
 $(R21_SRC)/.stamp: FORCE
 	@mkdir -p $(R21_SRC)
-	@{ sha256sum $(R21_PATCHES) $$(find $(R21_COPIED) -type f ! -name '*.pyc' | sort); } > $@.new
+	@{ sha256sum $(R21_PATCHES) design.json $$(find $(R21_COPIED) -type f ! -name '*.pyc' | sort); } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$@ changed"; fi
 
 $(R21_SRC)/.done: $(R21_SRC)/.stamp
 	rm -rf $(addprefix $(R21_SRC)/,$(R21_COPIED))
 	cp -r $(R21_COPIED) $(R21_SRC)/
 	for patch in $(R21_PATCHES); do patch -s -p1 -d $(R21_SRC) < $$patch || exit 1; done
+	# The copy's own scripts (the four-state run) read the file list from its root.
+	cp design.json $(R21_SRC)/design.json
 	touch $@
 
 r2.1-sources: $(R21_SRC)/.done
