@@ -390,8 +390,8 @@ which hold as planned. The timing figures below are the reader's own estimates o
      - serious
      - The write data is taken after 2.0's hold buffers, and the clear term passes an
        XOR2 with one input tied low and a BUFx4 as delay, all spares of cluster 6.
-     - sign-off hold in shift at FF on the 2.1 layout (``eco21b``); the first layout
-       ``eco21`` is kept as the failing run
+     - sign-off hold in shift at FF on the 2.1 layout (``eco21c``, +24.2 ps); the
+       first layout ``eco21`` is kept as the failing run (-59.4 ps)
    * - G2
      - ``rdata_q[0]`` and ``rdata_q[14]`` had 55 and 63 ps on the request-word bound
        in 2.0. The first plan added an AO22 and its wire to bit 0 (about 50 ps) and an
@@ -399,10 +399,11 @@ which hold as planned. The timing figures below are the reader's own estimates o
      - serious
      - Bit 0 of ``ID`` is set in the register front end, in ``reg_rdata_q[0]`` on
        regclk, from the address decode and the front end's load enable, with the
-       5 ns period. Bit 14 is one AO22 beside the 2.0 cone, whose D net it takes over.
-       The RTL patch describes both.
-     - sign-off setup in func and capture at SS on ``eco21b``; equivalence with the
-       patched RTL
+       5 ns period. Bit 14 joins the register term of the last gate of
+       ``rdata_q[14]``'s D net (177 ps of slack), after one AO22 on the D net itself
+       still missed by 2.4 ps (``eco21b``). The RTL patch describes bit 0's place.
+     - sign-off setup in func and capture at SS on ``eco21c`` (+62.9 ps on bit 14,
+       +55.4 ps on bit 0 as in 2.0); equivalence with the patched RTL
    * - G3
      - The ECO stage timed the changed nets on global-route estimates with a clock
        latency of its own (179 to 215 ps at SS against 336 ps extracted), and
@@ -419,20 +420,22 @@ which hold as planned. The timing figures below are the reader's own estimates o
        in those cycles sets it.
      - minor
      - The row gives those two edges.
-     - top-level ``reset_cclk`` run and the FIFO unit bench's reset runs
+     - top-level ``reset_cclk`` and ``delays`` runs; the FIFO unit bench's
+       ``+test=cuts`` (an entry counted while the direct reset blocks its write)
    * - G5
      - "A read in any later cycle returns 1" was false after a later clear or
        ``rrst_n``.
      - minor
      - Worded with both exceptions.
-     - top-level ``regs`` run
+     - top-level ``marks`` run (clear, then an unmarked sector); register unit
+       bench ``+test=seen``
    * - G6
      - Nothing said that only counted bytes set the bit, or that it can lead the byte
        port under back-pressure or a ``crst_n`` cut.
      - minor
      - Both are stated.
-     - top-level ``workload`` and ``marks`` runs (no flagged byte, no set); ``gaps``
-       run with back-pressure
+     - top-level ``marks`` run (an unmarked sector after a clear leaves the bit 0) and
+       ``overflow`` run (the bit is set before the flagged bytes are delivered)
    * - G7
      - The plan's distance table disagreed with the stage's log, and its timing section
        named figures that did not exist yet.

@@ -49,9 +49,15 @@ register. Three terms are needed:
 * the reads: ``STATUS`` returns the register in bit 14, and ``ID`` gains bit 0.
 
 The read data register ``rdata_q`` of the register file loads only in a cycle that
-serves a request, and its D nets already carry that hold. Bit 14 is ORed onto the D
-net of ``rdata_q[14]`` under ``serve``, as ``serve & hit_status & seen``. ``STATUS``
-read 0 in bit 14 before, so the term is exact. Bit 0 of ``ID`` is set one register
+serves a request. In 2.0 the last gate of ``rdata_q[14]``'s D net is an AO32 that
+gives ``serve & select & term | hold & sign``: the register term of bit 14 (from
+``TA_THRESH``, ``GAP_LIMIT``, ``DROP_COUNT`` and ``ID``) under ``serve`` and a select
+that is high for every register outside the target tables, or the held value and the
+target tables' sign bit. The new bit joins the register term, as ``term |
+(hit_status & seen)``, so the AO32 ORs ``serve & hit_status & seen`` onto bit 14.
+``STATUS`` read 0 in bit 14 before, so the term is exact. The D net itself has 63 ps
+left on the request-word bound through the sign bit, and the register term 177 ps
+(review finding G2 and runs ``eco21b``). Bit 0 of ``ID`` is set one register
 later, in the front end's ``reg_rdata_q[0]`` on regclk, as ``load & id_sel``, where
 ``load`` is the front end's own load enable (its reset and ``done``). The request
 address is held through the handshake, so the decode is the one that the register file
@@ -86,16 +92,16 @@ net                 cell    function                                            
 ``eco21_seen_d``    AOI22   ``~(reset | (set_n & hold_n))``, the next value     6
 ``eco21_seen_n``    SDFH    QN of the register (D = ``seen_d``)                 6
 ``eco21_seen_rd``   NOR2    ``~(status_sel_n | seen_n)``, hit_status & seen     6
-``eco21_read14``    AO22    2.0 D of ``rdata_q[14]`` OR ``serve & seen_rd``     6
+``eco21_read14``    AO22    2.0 register term of bit 14 OR ``seen_rd``          6
 ``eco21_read0``     AO22    2.0 D of ``reg_rdata_q[0]`` OR ``load & id_sel``    5
 =================== ======  ==================================================  =======
 
 ``entry_ta`` is at most 4, so its three bits are all 0 exactly when no flagged byte is
 counted, and ``eco21_set_n`` is 1 unless ``count_we`` is high with a flagged byte.
-``eco21_read14`` and ``eco21_read0`` take over the D pins of ``rdata_q[14]`` and
-``reg_rdata_q[0]``, so the 2.0 nets that fed those pins now feed only the new cells,
-and no 2.0 cell is left without a load. Thirteen of the 456 spares are used, with no
-OAI22.
+``eco21_read14`` takes over the A3 pin of that AO32 (``_82575_``), and
+``eco21_read0`` the D pin of ``reg_rdata_q[0]``, so the 2.0 nets that fed those pins
+now feed only the new cells, and no 2.0 cell is left without a load. Thirteen of the
+456 spares are used, with no OAI22.
 
 Tapped nets
 ~~~~~~~~~~~
@@ -106,12 +112,13 @@ with the cells' Liberty functions, writes each role's reference from the RTL ove
 stored values of named registers, and lists every net that equals a reference or its
 complement in sixteen draws of 512 patterns, in which the request address runs through
 every word and dwells on the decoded ones. Each role has one match or its complement,
-except the reset (sixteen copies in the reset tree), ``serve`` (its buffered
-complements) and the write data bit (the copies along its hold buffers). For the reset
+except the reset (sixteen copies in the reset tree) and the write data bit (the
+copies along its hold buffers). Two roles are pins rather than functions: the D net of
+``reg_rdata_q[0]`` and the A3 input of the cell that drives ``rdata_q[14]/D``. For the reset
 the table takes the copy whose driver lies nearest the cluster, and for the write data
 the last copy of the hold chain that has the bit's own polarity. ``make`` checks the
 table against the netlist before the ECO stage (``eco_taps.py check``) and fails on a
-mismatch; a table with ``serve`` and ``id_sel`` swapped is rejected (``make
+mismatch; a table with ``front_load`` and ``id_sel`` swapped is rejected (``make
 r2.1-taps-bad``).
 
 ================  ============  ================================================  ==========
@@ -125,8 +132,8 @@ role              2.0 net       function                                        
 ``clear_sel``     ``_39343_``   ``write & hit_status``, the sticky bits' clear    AND3
 ``reset``         ``net6797``   not ``rst_n`` of the register file                buffer
 ``status_sel_n``  ``_40349_``   not ``hit_status``                                NAND2
-``serve``         ``_40208_``   a request is served in this cycle                 AND2
-``read14``        ``_40347_``   D net of ``u_regs.u_file.rdata_q[14]_reg``         AO32
+``read14_term``   ``_40345_``   A3 input of the AO32 that drives                  INV
+                                ``u_regs.u_file.rdata_q[14]_reg/D``
 ``id_sel``        ``_40214_``   ``req_addr`` is 0x00F                             INV
 ``front_load``    ``_10062_``   ``reg_rdata_q`` loads (front end reset and done)  front end
 ``front_read0``   ``_09313_``   D net of ``u_regs.u_port.reg_rdata_q[0]_reg``      OAI22
@@ -160,8 +167,8 @@ net                 spare       cluster  distances (um)
 ``eco21_seen_n``    spare_6_11  6        clock leaf buffer 4.3, scan enable 7.2,
                                          chain neighbours 0.8
 ``eco21_seen_rd``   spare_6_2   6        ``status_sel_n`` 14.7, flop 4.5
-``eco21_read14``    spare_6_9   6        ``read14`` 11.6, ``serve`` 15.0,
-                                         ``rdata_q[14]`` 11.6
+``eco21_read14``    spare_6_9   6        ``read14_term`` 10.5, output 11.6
+                                         (``_82575_``)
 ``eco21_read0``     spare_5_9   5        ``front_read0`` 30.8, ``front_load`` 31.5,
                                          ``id_sel`` 24.4, ``reg_rdata_q[0]`` 31.5
 ==================  ==========  =======  ==============================================
@@ -186,23 +193,36 @@ tree and the only exception in the ``[frozen]`` table. No clock cell changes.
 Timing
 ~~~~~~
 
-The new paths and their slack are given below from the sign-off command's extraction
-of the routed 2.1 layout (run ``eco21``, runs/eco21.rst). The budget is the 2.0 slack
-of the paths that the new cells extend: 138 ps at SS on ``count_we_n`` into the count,
-55 ps into ``rdata_q[0]`` and 63 ps into ``rdata_q[14]``, against one or two LVT gate
-delays (15 to 30 ps at SS) and up to 23 um of wire for each.
+The budget is the 2.0 slack of the paths that the new cells extend, from the sign-off
+of ``rc20``: 254 ps at SS from the FIFO pointers through ``count_we_n`` into the count,
+177 ps on the register term of ``rdata_q[14]``, and 4.8 ns into ``reg_rdata_q[0]`` on
+regclk. The ECO stage's own report times the changed nets on global-route estimates
+with a clock latency of its own, so it is an estimate only (review finding G3). The
+figures below are the sign-off command's, on its extraction of the routed 2.1 layout
+(run ``eco21c``, runs/eco21.rst), with 5% OCV.
 
-Hold at FF is met by the cells themselves. The fastest new path, from the flop's
-``QN`` through two gates back to its D, has no skew, and the scan path to the next flop
-shares its leaf. Every other new path starts at a 2.0 register on another leaf and
-passes at least two gates.
+======================================  ==========  =====  ==========  ==========
+new or changed path                     check       mode   2.0 (ps)    2.1 (ps)
+======================================  ==========  =====  ==========  ==========
+FIFO pointers to ``spare_6_11/D``       setup, SS   func   (new)       +210.4
+FIFO pointers to ``ta_count_q[0]/D``    setup, SS   func   +254.2      +227.9
+``addr_q`` to ``rdata_q[14]/D``         setup, SS   func   +62.7       +62.9
+``addr_q`` to ``rdata_q[0]/D``          setup, SS   func   +55.4       +55.4
+``wdata_q[14]`` to ``spare_6_11/D``     hold, FF    shift  (new)       +24.2
+``spare_6_11`` loop to its D            hold, FF    func   (new)       +44.4
+chain 23 into ``spare_6_11/SI``         hold, FF    all    (new)       +18.6
+``spare_6_11`` into next flop's SI      hold, FF    all    (new)       +21.3
+======================================  ==========  =====  ==========  ==========
+
+The scan path in ``drop_count_q[9]`` to ``ta_bytes_q[12]`` had +47.1 ps of hold at SS
+in 2.0 as one hop. It is now two hops on the same leaf, each +49.8 and +51.4 ps at SS.
 
 What metal alone cannot do
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Nothing of this function needs a new cell. Repair is limited to spares: a hold miss
-could take BUF and INV spares of the same clusters as delay, and a slew or setup miss
-a BUFx4 spare. A miss that the spares cannot mend would need a base-layer change,
+can take XOR2, BUF and inverter spares of the same clusters as delay, as the clear
+term does, and a slew or setup miss a BUFx4 spare. A miss that the spares cannot mend would need a base-layer change,
 which this release does not allow, and would stay open in signoff/pending.
 
 Routing and sign-off

@@ -3,12 +3,71 @@ Integration notes
 
 Lakina-RCD is one flat hard block, ``lakina_rcd``, that sits between the equalizer and
 the sector decoder. These notes give the chip integrator what the block needs at its
-edge. They describe release 2.0, the 950 MHz speed grade, a new place and route of the
+edge. The next section gives what release 2.1 changes. The rest describes release 2.0,
+the 950 MHz speed grade, a new place and route of the
 release 1.1 function on the same outline. The figures come from the 2.0 layout
 (``build/flow/7_eco``) of run ``rc20`` and from the sign-off run inside its ``make
 signoff`` (``signoff-rc20``, SIGNOFF PASS for ``lakina_rcd_950``), both recorded in
 runs/, unless a figure names another run. The notes of releases 1.0 and 1.1 stand in
 their release commits (README, section Releases).
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with one sticky status bit, ``STATUS[14]`` ``TA_SEEN``, and
+``ID`` 0x52434403 (:doc:`interface`, section Changes of release 2.1). It is a
+metal-only ECO: every cell of 2.0, its place and orientation, and the fill are
+unchanged, and the new logic is built from 13 of the 2.0 spare cells (:doc:`eco`). The
+figures come from the 2.1 layout (``build/r2.1/flow/8_spares``) of run ``eco21c`` and
+its sign-off (``signoff-eco21c``, SIGNOFF PASS for ``lakina_rcd_950_r2_1``), recorded in
+runs/eco21.rst. A chip that holds release 2.0 takes 2.1 as follows.
+
+* Masks: the base layers are unchanged. A layer-by-layer comparison of the two GDS
+  files (``make r2.1-gds-compare``, scripts/gds_compare.py) finds every layer below M1
+  and every placed cell equal, and differences on the layers below. New masks are
+  needed for these layers only.
+
+  ========  =======  =================  ======================
+  layer     GDS      shapes 2.0 / 2.1   XOR area (um2)
+  ========  =======  =================  ======================
+  @GDSTABLE@
+  ========  =======  =================  ======================
+
+* Pins, outline and abstract: no pin, strap or obstruction moved. @LEFLINE@
+* Function: ``TA_SEEN`` and the new ``ID``; every other register, port and rule is
+  release 2.0's. The chip's firmware reads ``ID`` to tell the releases apart.
+* Timing: the boundary is release 2.0's. The worst setup slack is +20.6 ps at SS, as
+  in 2.0, and the worst hold slack +2.4 ps at FF (2.0: +3.3 ps), on a scan shift path
+  in the TA detector's target table whose clock wiring the ECO route redrew. The
+  mean clock arrivals and the model comparison are those of the 2.1 views
+  (``build/r2.1/flow/views``); @CLOCKLINE@
+* Power and drop: 85.76 mW of workload power at TT and 1.70% static drop on VDD, as
+  in 2.0 within 0.01 mW.
+* Scan: the new register joins chain 23 between ``drop_count_q[9]`` and
+  ``ta_bytes_q[12]``, which is now 181 flops long. No scan pin moved. A test program
+  written for 2.0 must shift one more bit through chain 23, and the chain list of the
+  2.1 netlist (``build/r2.1/flow/scan_chains.txt``) gives the parity of every flop.
+
+Spares used and left:
+
+=========  ======  ====  ====
+cell       placed  used  left
+=========  ======  ====  ====
+NAND2x1    76      3     73
+NOR2x1     76      1     75
+INVx2      76      2     74
+BUFx4      38      1     37
+AOI22x1    38      1     37
+OAI22x1    38      0     38
+AO22x1     38      3     35
+XOR2x1     38      1     37
+SDFHx1     38      1     37
+total      456     13    443
+=========  ======  ====  ====
+
+The used spares sit in clusters 5, 6 and 7, along the south of the register file and
+the output FIFO. Cluster 6 keeps a NOR2, an OAI22 and no free AO22; every other
+cluster is as 2.0 placed it.
 
 Release 2.0
 -----------

@@ -10,7 +10,9 @@ and three clock modes (functional, scan shift, at-speed capture) on one layout a
 clock tree. Release 2.0 is the speed grade for the fastest recording zone: rclk at
 950 MHz at SS (0.63 V, 100 C), with the function and register map of release 1.1
 (`ID` reads 0x52434402), placed and routed again on the same die, keep-out and pin
-sides. Releases 1.0 and 1.1 (850 MHz) stay buildable from their commits.
+sides. Release 2.1 adds the sticky status bit `TA_SEEN` (`ID` 0x52434403) as a
+metal-only ECO on the 2.0 layout, built from its spare cells. Releases 1.0 and 1.1
+(850 MHz) stay buildable from their commits.
 
 ![release 2.0 layout by unit](runs/rc20_units.png)
 
@@ -23,6 +25,18 @@ clusters of spare cells. `make picture` draws it from `build/flow/7_eco`. The re
 1.1 layout is pictured in runs/eco11b_units.png.
 
 ## Status
+
+**Release 2.1 (metal-only ECO, `TA_SEEN`) is signed off by the command on its layout,
+but not released yet: SIGNOFF PASS lakina_rcd_950_r2_1, 29 passed** (`signoff-eco21c`,
+runs/eco21.rst), in func, shift and capture at SS, TT and FF with extracted
+parasitics, equivalence with the patched RTL and the `[frozen]` table against the 2.0
+layout included. The layout is run `eco21c`, built by `make r2.1-eco` on the 2.0
+stages of this working build, which are the `rel20` stages byte for byte. The views,
+their checks, the model comparison, the GDS and LEF comparisons with 2.0 and every own
+check ran in the same `make signoff-r2.1` call (@OWNSTATUS@). The release run, one
+uninterrupted `make signoff` from a clean clone that builds 2.0 and the 2.1 ECO,
+followed by `signoff run signoff/lakina_rcd_950_r2_1.toml --release`, has not been
+made.
 
 **Release 2.0 (950 MHz rclk) is signed off by the command and released: SIGNOFF PASS
 lakina_rcd_950, 29 passed, at the release bars** (`release-2.0`, runs/release_2_0.rst),
@@ -61,6 +75,65 @@ the same clone with the rebuilt 1.0 stages copied into its folder, so it ran the
 steps only: it gave the release 1.1 layout byte for byte and SIGNOFF PASS lakina_rcd,
 29 passed (lock N/A), and every own check of 1.1 passed (runs/release_2_0.rst).
 
+## Release 2.1
+
+Release 2.1 adds the sticky status bit `STATUS[14]` `TA_SEEN`, set by every byte that
+`TA_BYTES` counts and cleared by writing 1, and changes `ID` to 0x52434403
+(doc/interface.rst, section Changes of release 2.1). It is a metal-only ECO on the
+routed 2.0 layout: the base layers, every cell, its place and the fill stay as 2.0
+has them, and the logic is built from 13 of the 456 spare cells that 2.0 placed for
+this. The mainline rtl/, tb/, model/ and tests/ stay 2.0's. The change is held in
+eco/r2.1/ (RTL, tests and model patches, design description, tapped nets), and the ECO
+stage is `flow/eco_spares.tcl` with its route `flow/eco_spares_route.tcl`, run by
+`make r2.1-eco` from `build/flow/7_eco.odb` into `build/r2.1/flow/8_spares`. The plan
+is in doc/eco.rst, and its review findings are rows G1 to G7 of doc/design_review.rst.
+Level `lakina_rcd_950_r2_1` (`signoff/lakina_rcd_950_r2_1.toml`) includes the locked
+`lakina_rcd_950.limits.toml` and a generated `[frozen]` table, and records its own rows
+in runs/signoff.csv beside the 2.0 rows.
+
+The ECO took three runs (runs/eco21.rst). The first missed setup by 2.4 ps on the read
+data bits and hold in scan shift by 59.4 ps on the new flop, as the review foresaw.
+The second met hold and missed setup by 2.4 ps on bit 14. The third, `eco21c`, moved
+bit 14 onto the register term of its read data gate, and passed.
+
+### The ECO
+
+| item | release 2.1 (`eco21c`) |
+|---|---|
+| spares used | 13: NAND2 3, AO22 3, INV 2, NOR2 1, AOI22 1, XOR2 1, BUFx4 1, SDFH 1, in clusters 5, 6 and 7 |
+| spares left | 443 of 456, with their 38 tie cells |
+| cells added, removed, resized, moved | 0, 0, 0, 0 (`frozen`: base_layers, pins, pin_order, outline, clock_tree) |
+| new clock sink | `spare_6_11` on `clknet_leaf_118_rclk_domain_regs`, the only `[frozen]` exception |
+| nets changed by the ECO | 31 (tapped, new, tie, scan link and enable, clock leaf) |
+| nets routed again | 88 by sign-off's count; by wiring text 90, of which 59 unchanged nets that the router redrew (35 clock root and trunk nets, 24 signal nets) |
+| scan | chain 23 at 181 flops, the rclk chains at 180 and 181 |
+| GDS layers that differ from 2.0 | @LAYERS@ (base layers and placed cells equal) |
+| ECO stage, route | 76 s, 2,045 s (one attempt, 0 router markers) |
+
+### Targets and measured results of release 2.1
+
+Every figure is from `signoff-eco21c` (the sign-off command on
+`build/r2.1/flow/8_spares`, inside `make signoff-r2.1 SIGNOFF_ARGS=--record`) or from
+the own checks of the same call, against the locked `lakina_rcd_950` limits.
+Figures on SRAM paths, power and static drop rest on typical-only SRAM views and on
+the requirements' SRAM power figures, so they are estimates.
+
+| target | requirement | measured on release 2.1 | against 2.0 |
+|---|---|---|---|
+| rclk | 950 MHz at SS, 5% OCV, extracted | met, +20.6 ps at SS in func and capture | same path, +20.6 |
+| cclk | 800 MHz at SS | met | met |
+| hold | 8 ps uncertainty, SS and FF | met everywhere, worst +2.4 ps (FF) | +3.3 |
+| new paths | met | setup +210.4 ps into the new flop, +62.9 ps into `rdata_q[14]`; hold +18.6 ps at FF (scan), +24.2 ps in shift | (new) |
+| throughput | 2 bits per rclk | 2000 bits per 1000 cycles at 1.0526 ns | same |
+| port budgets, slew, capacitance | as 2.0 | `sdc`, `clocks`, `constrained`, `electrical` pass | same |
+| static IR drop | 2% per rail | 1.70% VDD (11.9 mV), estimate; 85.76 mW workload power, estimate | 1.70%, 85.76 mW |
+| DRC, LVS, routing | clean | 0 router markers, 0 DRC markers in the windows run, LVS passes | same |
+| outline, pins | frozen | `frozen` 6 of 6 | same |
+| equivalence | patched RTL | `equiv` and `rtl` pass against the 2.1 synthesis and RTL | (new RTL) |
+| coverage, mutants | 90%; 85% and 70% | 100% of lines and branches; 28 of 30 and 19 of 20 | same three survivors |
+| skew, insertion, SLVT, scan, clock controllers | own checks | @OWN@ | |
+
+## Release 2.0
 ## Release 2.0
 
 Release 2.0 is a new place and route of the 1.1 function for rclk at 950 MHz (period
@@ -314,12 +387,15 @@ The test command (what CI runs):
 
 It runs `signoff run signoff/lakina_rcd_950.toml --only lock,design,bench,coverage,mutants`
 on the RTL and testbench, the reference model's tests, the unit benches of the FIFO,
-register block and clock controllers, the flow through global and detailed placement
-(failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an
-unconnected supply), `signoff run --early` on the placed database, and the floorplan
-and scan target check with its self-test. It passed all 9 steps in 1,309 s on a clean
-clone of commit 6c410bf with the locked limits beside it and an empty HOME (beside the
-`make signoff-r1.1` build at nice 19).
+register block and clock controllers, the same function checks, model tests and unit
+benches on the release 2.1 copy (`make r2.1-sources`, `signoff run
+signoff/lakina_rcd_950_r2_1.toml --only design,bench,coverage,mutants`), the flow
+through global and detailed placement (failing on an unconstrained endpoint, an
+unmatched constraint, an illegal macro or an unconnected supply), `signoff run
+--early` on the placed database, and the floorplan and scan target check with its
+self-test. It passed all 13 steps in 1,229 s on a clean clone of commit ec52064 with
+the locked limits beside it and an empty HOME (beside the `eco21c` route on 10
+threads).
 
 The flow runs stage by stage, each stage rerun only when the content of its inputs or
 settings changes: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `repair` (after the
@@ -331,7 +407,8 @@ command's own extraction of `6_final`, repairs slew, setup and hold, legalizes o
 and resized cells, routes the touched nets again in sessions of their own (failing with
 the pins named if the router stops on a pin without access three times), and refills.
 
-`make signoff` rebuilds the layout from a clean checkout, runs the sign-off command in
+`make signoff` runs `make signoff-r2.0`, then `make signoff-r2.1`. `make signoff-r2.0`
+rebuilds the 2.0 layout from a clean checkout, runs the sign-off command in
 full with `signoff/lakina_rcd_950.toml`, then `make views` (abstract LEF, logical and
 power-aware netlists, SPEF, a late and an early Liberty model per corner, the mode
 SDCs, GDS, in `build/flow/views/`), `make views-check` (each view loaded once in the
@@ -339,7 +416,12 @@ tool an integrator would use) with its bad inputs, `make views-compare` (every m
 arc against flat timing) with its bad inputs, and `make own-checks`, and fails if any
 of them fails. `SIGNOFF_ARGS=--record` writes the run's figures to runs/signoff.csv,
 whose `lakina_rcd_950` rows are the ones compared; the `lakina_rcd` rows stay release
-1.1's. `make signoff-r1.1` and `make signoff-r1.0` rebuild and sign off the earlier
+1.1's. `make signoff-r2.1` builds the 2.1 sources and synthesis, checks the tapped nets
+(`eco_taps.py`) and the committed `[frozen]` table against the ECO's record, runs the
+ECO on `build/flow/7_eco`, signs it off with `signoff/lakina_rcd_950_r2_1.toml`
+(rows `lakina_rcd_950_r2_1`), and runs the views, their checks, the own checks and the
+GDS and LEF comparisons with 2.0 on it, all under `build/r2.1/`. `make signoff-r1.1` and
+`make signoff-r1.0` rebuild and sign off the earlier
 releases from their commits, each in its own folder under `build/release/`; only
 PATH, HOME, FLOW_HOME and PYTHON_EXE pass into those builds, and the lock check reads
 N/A there, since no locked copy lies beside the folder. Other targets: `make picture`
@@ -364,6 +446,24 @@ is 52.72% of the usable core against 53% (the check's rounding floor is 52.72%).
 release asks for the die of release 1.1, whose 53% sizing came from release 1.0's
 netlist, and the 2.0 netlist has 0.3% less cell area. A core sized afresh would be one
 row lower and break the chip floorplan. Left open or noticed:
+
+- Release 2.1: the release run from a clean clone (one `make signoff` that builds 2.0
+  and the 2.1 ECO, then `--release`) has not been made. The 2.1 figures come from
+  `make signoff-r2.1` in the working build, on 2.0 stages equal to `rel20`'s.
+- Release 2.1: the ECO route redrew 59 nets whose pins did not change, 35 root and trunk
+  nets of the clock tree and 24 signal nets, most of them far from the new wires, the
+  same in all three runs (runs/eco21.rst). Their masks change with the ECO's. Holding
+  them would need the held nets made special in a scratch session from the DEF and the
+  new wiring spliced back; that was not done. The worst hold slack moved from +3.3 to
+  +2.4 ps at FF on a path whose clock nets were redrawn.
+- Release 2.1: the top-level bench cannot see the rclk cycle in which a byte is counted,
+  so the exact collision of a set with a clearing write and the read in the cycle of a
+  set are checked in the register block's unit bench (`+test=seen`); the top-level bench
+  only brackets them. It reads its cases from the mainline `tests/cases`, not from
+  the patched copy; the 2.1 patch leaves the cases as they are.
+- Release 2.1: bit 14's term rests on a 2.0 select that is high for `STATUS`; the tap
+  check's random draws and the equivalence check of the final netlist against the
+  patched RTL both show it, and no separate proof was written.
 
 - rclk skew rose from 41.0 ps on release 1.1 to 61.1 ps, and capture insertion at SS
   from 311.4 to 336.2 ps, 13.8 ps inside the 350 ps limit. The latest 8% of the rclk
