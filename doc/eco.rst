@@ -186,8 +186,11 @@ list is written again for the shift simulation, with the parity of each flop.
 
 Its clock pin joins ``clknet_leaf_118_rclk_domain_regs``, the ungated rclk leaf of
 that next flop, 4.3 um from the leaf buffer. The shift path into the next flop has no
-skew of its own then. The leaf gains one clock pin and a few um of wire, which moves
-its other sinks by less than a picosecond. The flop is the only new sink of the clock
+skew of its own then. The leaf gains one clock pin and a few um of wire. On the
+extracted 2.1 layout its 25 other flops arrive -0.9 to +1.6 ps from their 2.0 times
+in every mode and corner, the new flop arrives at 317.9 ps in capture at SS (318.1 ps
+for the leaf's latest), and rclk keeps 61.0 ps of skew and 336.2 ps of insertion
+from the pin (own clock tables of ``eco21c`` against ``rel20``). The flop is the only new sink of the clock
 tree and the only exception in the ``[frozen]`` table. No clock cell changes.
 
 Timing

@@ -24,23 +24,37 @@ runs/eco21.rst. A chip that holds release 2.0 takes 2.1 as follows.
 
 * Masks: the base layers are unchanged. A layer-by-layer comparison of the two GDS
   files (``make r2.1-gds-compare``, scripts/gds_compare.py) finds every layer below M1
-  and every placed cell equal, and differences on the layers below. New masks are
-  needed for these layers only.
+  and every placed cell equal, and differences on these layers only, which need new
+  masks. M7 and the layers above it are unchanged.
 
-  ========  =======  =================  ======================
-  layer     GDS      shapes 2.0 / 2.1   XOR area (um2)
-  ========  =======  =================  ======================
-  @GDSTABLE@
-  ========  =======  =================  ======================
+  ========  =======  =====================  ==============
+  layer     GDS      shapes 2.0 / 2.1       XOR area (um2)
+  ========  =======  =====================  ==============
+  M1        19/0     857,944 / 857,963      0.027
+  M2        20/0     788,150 / 788,220      4.295
+  V1        21/0     1,699,535 / 1,699,554  0.096
+  V2        25/0     339,021 / 339,054      0.336
+  M3        30/0     593,979 / 594,281      5.994
+  V3        35/0     66,986 / 67,150        0.155
+  M4        40/0     103,789 / 104,070      6.513
+  V4        45/0     28,851 / 28,863        0.032
+  M5        50/0     24,032 / 24,076        3.073
+  V5        55/0     5,164 / 5,176          0.012
+  M6        60/0     6,502 / 6,520          1.522
+  ========  =======  =====================  ==============
 
-* Pins, outline and abstract: no pin, strap or obstruction moved. @LEFLINE@
+* Pins, outline and abstract: no pin, strap or obstruction moved. The abstract LEF of
+  2.1 equals 2.0's byte for byte (``make r2.1-lef-compare``), so the chip floorplan
+  takes it as it is.
 * Function: ``TA_SEEN`` and the new ``ID``; every other register, port and rule is
   release 2.0's. The chip's firmware reads ``ID`` to tell the releases apart.
 * Timing: the boundary is release 2.0's. The worst setup slack is +20.6 ps at SS, as
   in 2.0, and the worst hold slack +2.4 ps at FF (2.0: +3.3 ps), on a scan shift path
-  in the TA detector's target table whose clock wiring the ECO route redrew. The
-  mean clock arrivals and the model comparison are those of the 2.1 views
-  (``build/r2.1/flow/views``); @CLOCKLINE@
+  in the TA detector's target table whose clock wiring the ECO route redrew. The new
+  flop joined one rclk leaf, whose 25 other flops moved by -0.9 to +1.6 ps, and rclk
+  skew and insertion are 61.0 ps and 336.2 ps (capture, SS), as in 2.0. The 2.1
+  timing models (``build/r2.1/flow/views``) passed the model comparison at 4 and
+  20 fF; the mean arrivals in the tables below are 2.0's and were not written again.
 * Power and drop: 85.76 mW of workload power at TT and 1.70% static drop on VDD, as
   in 2.0 within 0.01 mW.
 * Scan: the new register joins chain 23 between ``drop_count_q[9]`` and

@@ -424,3 +424,35 @@ the tree they use ideal clocks. Each name has a record beside this file.
      - 0 router markers, 0 DRC
      - release 1.1's, byte for byte
      - **SIGNOFF PASS lakina_rcd**, 29 passed, lock N/A; record in runs/release_2_0.rst
+   * - eco21
+     - 2.1 ECO on ``build/flow/7_eco``: 12 spares rewired, routed; sign-off layout and
+       timing checks only
+     - -2.4 / -3.7
+     - met
+     - -59.4 (shift, FF)
+     - 0
+     - 0 router markers; DRC not run
+     - 7,079.7 (no cell changed)
+     - setup on ``rdata_q[0]`` and ``rdata_q[14]`` and hold in shift on the new flop
+       miss (review findings G1, G2); record in runs/eco21.rst
+   * - eco21b
+     - second 2.1 ECO: bit 0 in the front end, hold delay on the clear term, bit 14
+       after its D net; routed; layout and timing checks
+     - -2.4 / -2.4
+     - met
+     - met
+     - 0
+     - 0 router markers; DRC stopped
+     - 7,079.7 (no cell changed)
+     - hold met; bit 14 still 2.4 ps short; record in runs/eco21.rst
+   * - eco21c
+     - third 2.1 ECO: bit 14 on the register term of its read gate; routed;
+       ``make signoff-r2.1 SIGNOFF_ARGS=--record`` in the working build
+     - +20.6 / 0
+     - met
+     - +2.4 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 7,079.7 (50,508 placed cells, 13 spares used)
+     - **SIGNOFF PASS lakina_rcd_950_r2_1**, 29 passed; views, model comparison, own
+       checks and the GDS and LEF comparisons with 2.0 passed; record in runs/eco21.rst

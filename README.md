@@ -33,7 +33,7 @@ parasitics, equivalence with the patched RTL and the `[frozen]` table against th
 layout included. The layout is run `eco21c`, built by `make r2.1-eco` on the 2.0
 stages of this working build, which are the `rel20` stages byte for byte. The views,
 their checks, the model comparison, the GDS and LEF comparisons with 2.0 and every own
-check ran in the same `make signoff-r2.1` call (@OWNSTATUS@). The release run, one
+check ran in the same `make signoff-r2.1` call (all passed, with the start utilization listed as for 2.0). The release run, one
 uninterrupted `make signoff` from a clean clone that builds 2.0 and the 2.1 ECO,
 followed by `signoff run signoff/lakina_rcd_950_r2_1.toml --release`, has not been
 made.
@@ -91,7 +91,8 @@ Level `lakina_rcd_950_r2_1` (`signoff/lakina_rcd_950_r2_1.toml`) includes the lo
 `lakina_rcd_950.limits.toml` and a generated `[frozen]` table, and records its own rows
 in runs/signoff.csv beside the 2.0 rows.
 
-The ECO took three runs (runs/eco21.rst). The first missed setup by 2.4 ps on the read
+runs/eco21c_units.png pictures the 2.1 layout by unit with the used spares in red. The
+ECO took three runs (runs/eco21.rst). The first missed setup by 2.4 ps on the read
 data bits and hold in scan shift by 59.4 ps on the new flop, as the review foresaw.
 The second met hold and missed setup by 2.4 ps on bit 14. The third, `eco21c`, moved
 bit 14 onto the register term of its read data gate, and passed.
@@ -107,7 +108,7 @@ bit 14 onto the register term of its read data gate, and passed.
 | nets changed by the ECO | 31 (tapped, new, tie, scan link and enable, clock leaf) |
 | nets routed again | 88 by sign-off's count; by wiring text 90, of which 59 unchanged nets that the router redrew (35 clock root and trunk nets, 24 signal nets) |
 | scan | chain 23 at 181 flops, the rclk chains at 180 and 181 |
-| GDS layers that differ from 2.0 | @LAYERS@ (base layers and placed cells equal) |
+| GDS layers that differ from 2.0 | M1 to M6 and V1 to V5; M7, V6 and above unchanged (base layers and placed cells equal) |
 | ECO stage, route | 76 s, 2,045 s (one attempt, 0 router markers) |
 
 ### Targets and measured results of release 2.1
@@ -131,7 +132,7 @@ the requirements' SRAM power figures, so they are estimates.
 | outline, pins | frozen | `frozen` 6 of 6 | same |
 | equivalence | patched RTL | `equiv` and `rtl` pass against the 2.1 synthesis and RTL | (new RTL) |
 | coverage, mutants | 90%; 85% and 70% | 100% of lines and branches; 28 of 30 and 19 of 20 | same three survivors |
-| skew, insertion, SLVT, scan, clock controllers | own checks | @OWN@ | |
+| skew, insertion, SLVT, scan, clock controllers | own checks | rclk skew 61.0 ps and insertion 336.2 ps from the pin (capture, SS), as 2.0; the 25 flops of the new flop's leaf moved by -0.9 to +1.6 ps; cclk skew 40.8 ps (func), 20.9 ps (capture); SLVT 1.7% (834 of 50,508); 32 chains, rclk 180 to 181 flops, shift through all 5,623 flops passes; both controllers pass 20 handoffs; four-state run passes with `ID` 0x52434403; targets pass but the start utilization, listed | |
 
 ## Release 2.0
 ## Release 2.0
