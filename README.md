@@ -369,6 +369,7 @@ figures (`signoff-eco11b`); 1.0's are in its history at commit 71ff1b5.
 | constraints/ | SDC for func, shift, capture and the implementation flow |
 | flow/ | Yosys and OpenROAD scripts, one per stage, the ECO stages, views and settings |
 | scripts/ | own checks (targets, clock tree and its table, scan chains, SLVT share, model comparison) |
+| eco/ | release 2.1's patches (RTL, tests, model), design description and tapped nets, applied to a copy under `build/r2.1/src` |
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | table of runs and records of the runs that decided something |
