@@ -395,9 +395,9 @@ signoff/lakina_rcd_950_r2_1.toml --only design,bench,coverage,mutants`), the flo
 through global and detailed placement (failing on an unconstrained endpoint, an
 unmatched constraint, an illegal macro or an unconnected supply), `signoff run
 --early` on the placed database, and the floorplan and scan target check with its
-self-test. It passed all 13 steps in 1,229 s on a clean clone of commit ec52064 with
-the locked limits beside it and an empty HOME (beside the `eco21c` route on 10
-threads).
+self-test. It passed all 13 steps in 1,078 s on a clean clone of commit c8b3163 with
+the locked limits beside it and an empty HOME (beside a route of the 2.1 ECO on 10
+threads); the later commits change documents only.
 
 The flow runs stage by stage, each stage rerun only when the content of its inputs or
 settings changes: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `repair` (after the
