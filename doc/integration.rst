@@ -20,7 +20,9 @@ metal-only ECO: every cell of 2.0, its place and orientation, and the fill are
 unchanged, and the new logic is built from 13 of the 2.0 spare cells (:doc:`eco`). The
 figures come from the 2.1 layout (``build/r2.1/flow/8_spares``) of run ``eco21c`` and
 its sign-off (``signoff-eco21c``, SIGNOFF PASS for ``lakina_rcd_950_r2_1``), recorded in
-runs/eco21.rst. A chip that holds release 2.0 takes 2.1 as follows.
+runs/eco21.rst. The release build ``rel21``, one ``make signoff`` from a clean clone,
+gave the same figures, and its release run passed at the release bars
+(runs/release_2_1.rst). A chip that holds release 2.0 takes 2.1 as follows.
 
 * Masks: the base layers are unchanged. A layer-by-layer comparison of the two GDS
   files (``make r2.1-gds-compare``, scripts/gds_compare.py) finds every layer below M1

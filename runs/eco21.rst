@@ -201,9 +201,15 @@ path's clock runs through trunk nets that the ECO route redrew.
 
 runs/eco21c_rerouted.txt lists the nets whose wiring text differs between the start
 and the final DEF that the frozen check wrote: 90 nets, the 31 that the ECO changed and
-59 more. The frozen check counts 88; the two listings were not reconciled. Of the 59,
-35 are the root and trunk nets of the clock tree that carry its non-default rule, and
-24 are signal nets. The same 24 were redrawn in all three runs, and most lie far from
-the three clusters (for example ``_03286_`` at x = 60 to 65 um, y = 43 to 45 um), so
-they do not follow from the new wires. None of them is among the 17 nets whose wires
-end on a routing tile edge in 2.0. Why the router redraws them was not found.
+59 more. The frozen check counts 88. The release clone's DEFs (run ``rel21``,
+runs/release_2_1.rst) give the same 90 nets, and a second reading of them,
+runs/rel21_rerouted.txt from ``scripts/eco_rerouted.py`` as it now stands, compares
+each net's wiring as a set of segments as well: two of the 59, ``_40805_`` and
+``clknet_4_3_0_cclk_domain``, have the same segments as in 2.0, written in another
+order. That leaves 88 nets with new wiring, the frozen check's count: the 31 of the
+ECO and 57 that the router redrew. Of the 57, 34 are the root and trunk nets of the
+clock tree that carry its non-default rule, and 23 are signal nets. The wiring text of the same 23
+differed in all three runs (the first two runs were read by text only), and most lie far from the three clusters (for example
+``_03286_`` at x = 60 to 65 um, y = 43 to 45 um), so they do not follow from the new
+wires. None of them is among the 17 nets whose wires end on a routing tile edge in 2.0.
+Why the router redraws them was not found.

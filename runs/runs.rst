@@ -456,3 +456,27 @@ the tree they use ideal clocks. Each name has a record beside this file.
      - 7,079.7 (50,508 placed cells, 13 spares used)
      - **SIGNOFF PASS lakina_rcd_950_r2_1**, 29 passed; views, model comparison, own
        checks and the GDS and LEF comparisons with 2.0 passed; record in runs/eco21.rst
+   * - rel21
+     - clone of c020a82, one ``make signoff``: the 2.0 build and its sign-off, views and
+       own checks, then the 2.1 ECO, its route, GDS, sign-off, views, model comparison,
+       own checks and the GDS and LEF comparisons
+     - 2.0 as rel20, byte for byte; 2.1 +20.6 / 0
+     - met
+     - +3.3 (2.0), +2.4 (2.1), FF
+     - 0
+     - 0 router markers (all three routes), 0 DRC
+     - 7,079.7 (50,508 placed cells, 13 spares used in 2.1)
+     - the release build of 2.1, exit status 0 in 12,014 s; **SIGNOFF PASS
+       lakina_rcd_950**, 29 passed, and **SIGNOFF PASS lakina_rcd_950_r2_1**, 30 passed,
+       record checks among them; record in runs/release_2_1.rst
+   * - release-2.1
+     - ``signoff run signoff/lakina_rcd_950_r2_1.toml --release`` on rel21's
+       ``build/r2.1/flow/8_spares``, same clone (commit c020a82)
+     - +20.6 / 0
+     - met
+     - +2.4 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 7,079.7 (50,508 placed cells, 13 spares used)
+     - **SIGNOFF PASS lakina_rcd_950_r2_1**, 30 passed at the release bars; release 2.1;
+       record in runs/release_2_1.rst

@@ -26,17 +26,23 @@ clusters of spare cells. `make picture` draws it from `build/flow/7_eco`. The re
 
 ## Status
 
-**Release 2.1 (metal-only ECO, `TA_SEEN`) is signed off by the command on its layout,
-but not released yet: SIGNOFF PASS lakina_rcd_950_r2_1, 29 passed** (`signoff-eco21c`,
-runs/eco21.rst), in func, shift and capture at SS, TT and FF with extracted
+**Release 2.1 (metal-only ECO, `TA_SEEN`) is signed off by the command and released:
+SIGNOFF PASS lakina_rcd_950_r2_1, 30 passed, at the release bars** (`release-2.1`,
+runs/release_2_1.rst), in func, shift and capture at SS, TT and FF with extracted
 parasitics, equivalence with the patched RTL and the `[frozen]` table against the 2.0
-layout included. The layout is run `eco21c`, built by `make r2.1-eco` on the 2.0
-stages of this working build, which are the `rel20` stages byte for byte. The views,
-their checks, the model comparison, the GDS and LEF comparisons with 2.0 and every own
-check ran in the same `make signoff-r2.1` call (all passed, with the start utilization listed as for 2.0). The release run, one
-uninterrupted `make signoff` from a clean clone that builds 2.0 and the 2.1 ECO,
-followed by `signoff run signoff/lakina_rcd_950_r2_1.toml --release`, has not been
-made.
+layout included. A clone of commit c020a82 with the locked limits beside it, an empty
+build folder and an empty HOME ran one uninterrupted `make signoff` (run `rel21`,
+3 h 20 min, exit status 0): it rebuilt the 2.0 layout byte for byte as `rel20` and
+signed it off (SIGNOFF PASS lakina_rcd_950, 29 passed), then built the 2.1 ECO on it
+and signed that off (SIGNOFF PASS lakina_rcd_950_r2_1, 30 passed, the record check
+against `eco21c`'s rows among them). Views, their loading check, the model comparison,
+the GDS and LEF comparisons with 2.0 and every own check of both releases passed in
+the same call, with the start utilization listed as open for both. From the same
+clone, `signoff run signoff/lakina_rcd_950_r2_1.toml --release` gave the same verdict.
+Not applicable: antenna (the kit has no antenna rules), rebuilt, levels and faults.
+Every 2.1 figure below names `eco21c`, the run that wrote the rows, and came out the
+same in `rel21`. The later commits change documents, records and a listing script
+that make does not run.
 
 **Release 2.0 (950 MHz rclk) is signed off by the command and released: SIGNOFF PASS
 lakina_rcd_950, 29 passed, at the release bars** (`release-2.0`, runs/release_2_0.rst),
@@ -49,8 +55,9 @@ runs/signoff.csv among them. Views, their loading check, the model comparison at
 and 20 fF, their bad inputs and every own check passed in the same call. From the
 same clone, `signoff run signoff/lakina_rcd_950.toml --release` then gave the same
 verdict. Not applicable in both: frozen (no [frozen] table), antenna (the kit has no
-antenna rules), rebuilt, levels and faults. The later commits change documents and
-records only.
+antenna rules), rebuilt, levels and faults. The commits of release 2.1 leave the 2.0
+build as it was: the `rel21` call from commit c020a82 rebuilt the 2.0 layout byte for
+byte and signed it off with the record check passed (runs/release_2_1.rst).
 
 `rel20` rebuilt `rc20`'s layout byte for byte (synthesis netlist, DEF and netlist
 after the ECO), and every sign-off figure equals `rc20`'s, so the figures below,
@@ -106,7 +113,7 @@ bit 14 onto the register term of its read data gate, and passed.
 | cells added, removed, resized, moved | 0, 0, 0, 0 (`frozen`: base_layers, pins, pin_order, outline, clock_tree) |
 | new clock sink | `spare_6_11` on `clknet_leaf_118_rclk_domain_regs`, the only `[frozen]` exception |
 | nets changed by the ECO | 31 (tapped, new, tie, scan link and enable, clock leaf) |
-| nets routed again | 88 by sign-off's count; by wiring text 90, of which 59 unchanged nets that the router redrew (35 clock root and trunk nets, 24 signal nets) |
+| nets routed again | 88 by sign-off's count: the 31 of the ECO and 57 unchanged nets that the router redrew (34 clock root and trunk nets, 23 signal nets); 2 more differ in the order of their segments only (runs/rel21_rerouted.txt) |
 | scan | chain 23 at 181 flops, the rclk chains at 180 and 181 |
 | GDS layers that differ from 2.0 | M1 to M6 and V1 to V5; M7, V6 and above unchanged (base layers and placed cells equal) |
 | ECO stage, route | 76 s, 2,045 s (one attempt, 0 router markers) |
@@ -449,12 +456,9 @@ release asks for the die of release 1.1, whose 53% sizing came from release 1.0'
 netlist, and the 2.0 netlist has 0.3% less cell area. A core sized afresh would be one
 row lower and break the chip floorplan. Left open or noticed:
 
-- Release 2.1: the release run from a clean clone (one `make signoff` that builds 2.0
-  and the 2.1 ECO, then `--release`) has not been made. The 2.1 figures come from
-  `make signoff-r2.1` in the working build, on 2.0 stages equal to `rel20`'s.
-- Release 2.1: the ECO route redrew 59 nets whose pins did not change, 35 root and trunk
-  nets of the clock tree and 24 signal nets, most of them far from the new wires, the
-  same in all three runs (runs/eco21.rst). Their masks change with the ECO's. Holding
+- Release 2.1: the ECO route redrew 57 nets whose pins did not change, 34 root and trunk
+  nets of the clock tree and 23 signal nets, most of them far from the new wires, the
+  same in all three runs (runs/eco21.rst). Why the router redraws them was not found. Their masks change with the ECO's. Holding
   them would need the held nets made special in a scratch session from the DEF and the
   new wiring spliced back; that was not done. The worst hold slack moved from +3.3 to
   +2.4 ps at FF on a path whose clock nets were redrawn.
