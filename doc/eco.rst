@@ -240,6 +240,15 @@ routes those nets from their incremental global route. It runs a session per att
 as the 2.0 ECO stage does, and a net that an attempt names as without pin access is
 routed again by the next and named in the log. Fill is not touched.
 
+The router also redraws 57 nets whose pins do not change: 34 root and trunk nets of
+the clock tree and 23 signal nets beside them. It does so on the 2.0 layout with
+nothing changed as well (probe ``reroute-null``, runs/release_2_1.rst): reading the
+routed 2.0 layout back, its first pass marks 72 spacing violations on M1 and M2, each on
+one of those clock nets, and its repair passes redraw them with their neighbours. So
+the router needs them, not the ECO, and any metal ECO on this layout redraws them too.
+Their masks change with the ECO's; the sign-off routing and DRC checks pass on the
+result.
+
 ``signoff/lakina_rcd_950_r2_1.toml`` judges ``build/r2.1/flow/8_spares`` against the
 locked ``lakina_rcd_950`` limits, with a ``[frozen]`` table against
 ``build/flow/7_eco.odb`` that keeps ``base_layers``, ``pins``, ``pin_order``,

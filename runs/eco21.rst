@@ -212,4 +212,13 @@ clock tree that carry its non-default rule, and 23 are signal nets. The wiring t
 differed in all three runs (the first two runs were read by text only), and most lie far from the three clusters (for example
 ``_03286_`` at x = 60 to 65 um, y = 43 to 45 um), so they do not follow from the new
 wires. None of them is among the 17 nets whose wires end on a routing tile edge in 2.0.
-Why the router redraws them was not found.
+
+The cause is the router's reading of the 2.0 clock wiring, not the ECO. Probe
+``reroute-null`` (runs/reroute_probe.tcl on the 2.0 layout of ``rel21``, recorded in
+runs/release_2_1.rst) ran the ECO route's incremental global route and detailed route
+on ``7_eco`` with nothing changed. Its first pass found 72 metal spacing markers, 14 on
+M1 and 58 on M2, and every one of them has one of the 34 clock nets as a source: 47
+against a supply rail, 24 against another net, one within a single net. The later
+passes cleared them, and the result differed from 2.0 in the same 57 nets as
+``eco21c`` (52 named by a marker, five more moved in the repair) and in the same two
+reorderings. 2.0's own route ended with 0 markers on the same wires.

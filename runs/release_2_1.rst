@@ -148,3 +148,33 @@ order, and the other 88 are the frozen check's count, 31 changed by the ECO and 
 redrawn by the router (34 clock root and trunk nets, 23 signal nets). The new reading
 was seen to count a net again once one coordinate of ``_40805_`` was moved in a copy
 of the final DEF (89 nets, 58 by the router).
+
+Probe reroute-null: why the router redraws unchanged nets
+---------------------------------------------------------
+
+In the same clone, after the make call and the release run had ended, two probe runs
+(``reroute-null``) read the 2.0 layout of ``rel21`` (``build/flow/7_eco.odb``) and ran
+the ECO route's steps with nothing changed: the incremental global route of
+flow/eco_spares.tcl with no wire destroyed, then the detailed route of
+flow/eco_spares_route.tcl on 10 threads. The first run, from a copy of these steps
+with its own output paths, routed to the end and wrote the layout. The second,
+runs/reroute_probe.tcl as committed (``make or-run SCRIPT=runs/reroute_probe.tcl
+PROBE_END_ITER=0``), stopped after the first pass and wrote its markers, the same 72 as
+the first run's first pass, marker for marker. The first run ended with 0 markers after
+four passes (72, 11, 11, 0), and ``scripts/eco_rerouted.py`` on its DEF against
+``build/flow/7_eco.def`` printed::
+
+   REROUTED 57 nets: 0 changed by the ECO, 57 more by the router; 2 more with the same segments in another order
+
+These are the 57 nets and the two reorderings of the 2.1 ECO route, name for name.
+The 72 markers of the first pass are all metal spacing, 14 on M1 and 58 on M2, and
+each has one of the 34 clock nets among its sources: 47 against a supply rail, 24
+against another net, one within a single net. 52 of the 57 nets are named by a marker;
+the other five (``cclk``, ``rclk_domain_regs``, ``net6706``, ``net7371``, ``net7414``)
+were moved in the repair passes. So the router, reading the routed 2.0 layout back,
+finds those clock wires closer than it allows and redraws them with their neighbours,
+whatever the ECO changes; every later ECO route on the 2.0 layout will redraw them too.
+2.0's own route ended with 0 markers on the same wires, and the sign-off routing check
+holds nets with a non-default rule to the LEF's spacing, which 2.0 and 2.1 both meet.
+Which spacing the router applies on reading back, and why its own session accepted
+the wires, was not found.

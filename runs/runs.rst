@@ -480,3 +480,15 @@ the tree they use ideal clocks. Each name has a record beside this file.
      - 7,079.7 (50,508 placed cells, 13 spares used)
      - **SIGNOFF PASS lakina_rcd_950_r2_1**, 30 passed at the release bars; release 2.1;
        record in runs/release_2_1.rst
+   * - reroute-null
+     - runs/reroute_probe.tcl on rel21's 2.0 layout: the ECO route's incremental global
+       and detailed route with nothing changed (one run to the end, one stopped after
+       the first pass)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 72 spacing markers in the first pass (M1 14, M2 58), 0 at the end
+     - 7,079.7 (no cell changed)
+     - the router redraws the same 57 nets as the 2.1 ECO route with nothing changed, so
+       their redraw does not come from the ECO; record in runs/release_2_1.rst

@@ -402,9 +402,9 @@ signoff/lakina_rcd_950_r2_1.toml --only design,bench,coverage,mutants`), the flo
 through global and detailed placement (failing on an unconstrained endpoint, an
 unmatched constraint, an illegal macro or an unconnected supply), `signoff run
 --early` on the placed database, and the floorplan and scan target check with its
-self-test. It passed all 13 steps in 1,078 s on a clean clone of commit c8b3163 with
-the locked limits beside it and an empty HOME (beside a route of the 2.1 ECO on 10
-threads); the later commits change documents only.
+self-test. It passed all 13 steps in 994 s on a clean clone of commit 79a57d1 with
+the locked limits beside it (lock check passed) and an empty HOME; the later commits
+change documents and records only.
 
 The flow runs stage by stage, each stage rerun only when the content of its inputs or
 settings changes: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `repair` (after the
@@ -458,9 +458,14 @@ row lower and break the chip floorplan. Left open or noticed:
 
 - Release 2.1: the ECO route redrew 57 nets whose pins did not change, 34 root and trunk
   nets of the clock tree and 23 signal nets, most of them far from the new wires, the
-  same in all three runs (runs/eco21.rst). Why the router redraws them was not found. Their masks change with the ECO's. Holding
-  them would need the held nets made special in a scratch session from the DEF and the
-  new wiring spliced back; that was not done. The worst hold slack moved from +3.3 to
+  same in all three runs (runs/eco21.rst). Probe `reroute-null` (runs/reroute_probe.tcl,
+  runs/release_2_1.rst) found the cause outside the ECO: run on the 2.0 layout with
+  nothing changed, the router's first pass marks 72 M1 and M2 spacing violations, each
+  on one of those clock nets, and redraws the same 57 nets. Any later ECO route on the
+  2.0 layout will redraw them too. Which spacing it applies on reading back, and why
+  2.0's own route ended clean on the same wires, was not found. Their masks change with
+  the ECO's. Holding them would need the held nets made special in a scratch session
+  from the DEF and the new wiring spliced back; that was not done. The worst hold slack moved from +3.3 to
   +2.4 ps at FF on a path whose clock nets were redrawn.
 - Release 2.1: the top-level bench cannot see the rclk cycle in which a byte is counted,
   so the exact collision of a set with a clearing write and the read in the cycle of a
