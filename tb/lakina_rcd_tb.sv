@@ -1786,7 +1786,7 @@ module lakina_rcd_tb;
     assert_resets(1, 0, 0);
     close_cut_segment(2);
     load_expect(1);
-    #8.0;
+    #12.0;
     rrst_n = 1'b1;
     load_stim(1);
     start_play(32'b01, 1);
@@ -1882,7 +1882,7 @@ module lakina_rcd_tb;
       assert_resets(1, 0, 0);
       close_cut_segment(0);
       play_on = 0;
-      #8.0;
+      #12.0;
       rrst_n = 1'b1;
     end
 
@@ -1905,7 +1905,7 @@ module lakina_rcd_tb;
       fail("reset_rclk: TA_BYTES reads 0 before the reset, the case does not test its clearing");
     assert_resets(1, 0, 0);
     close_cut_segment(2);
-    #8.0;
+    #12.0;
     rrst_n = 1'b1;
     wait_play_done();
     wait_not_busy();
@@ -2116,9 +2116,10 @@ module lakina_rcd_tb;
     close_cut_segment(0);
     play_on = 0;
     #8.0;
-    rrst_n = 1'b1;
     crst_n = 1'b1;
-    #16.0;
+    #4.0;
+    rrst_n = 1'b1;
+    #12.0;
     regrst_n = 1'b1;
     reg_abort = 0;
     reg_free_time = 0;
@@ -2168,9 +2169,10 @@ module lakina_rcd_tb;
           load_expect(0);
           set_policy(0, 0, 0, 0, 0, 0);
           #8.0;
-          rrst_n = 1'b1;
           crst_n = 1'b1;
-          #16.0;
+          #4.0;
+          rrst_n = 1'b1;
+          #12.0;
           regrst_n = 1'b1;
           reg_abort = 0;
         end
@@ -2294,10 +2296,11 @@ module lakina_rcd_tb;
     // power-on reset at the minimum lengths for reset_all, longer otherwise
     if (test_name == "reset_all") begin
       #8.0;
-      rrst_n = 1'b1;
       crst_n = 1'b1;
+      #4.0;
+      rrst_n = 1'b1;
       $asserton;
-      #16.0;
+      #12.0;
       regrst_n = 1'b1;
     end else begin
       #30.0;

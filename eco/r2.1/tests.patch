@@ -468,7 +468,7 @@ diff -ruN a/tb/lakina_rcd_tb.sv b/tb/lakina_rcd_tb.sv
 +      fail("reset_rclk: TA_SEEN clear with the count of a marked sector in TA_BYTES");
      assert_resets(1, 0, 0);
      close_cut_segment(2);
-     #8.0;
+     #12.0;
 -    rrst_n = 1'b1;
 +    status_after_reset(0, "reset_rclk: rrst_n in a sector");
      wait_play_done();
@@ -492,7 +492,7 @@ diff -ruN a/tb/lakina_rcd_tb.sv b/tb/lakina_rcd_tb.sv
 +    if (value[BIT_SEEN] !== 1'b1)
 +      fail("reset_rclk: TA_SEEN clear before the reset at rest, the case does not test its clearing");
 +    assert_resets(1, 0, 0);
-+    #8.0;
++    #12.0;
 +    status_after_reset(0, "reset_rclk: rrst_n at rest");
    endtask
  
@@ -618,7 +618,7 @@ diff -ruN a/tb/lakina_rcd_tb.sv b/tb/lakina_rcd_tb.sv
    endtask
  
    // The case writes neither the window nor the extension, so no restart clears the
-@@ -2262,6 +2558,10 @@
+@@ -2264,6 +2560,10 @@
      bytes_total = 0;
      ta_want = 0;
      ta_known = 1;

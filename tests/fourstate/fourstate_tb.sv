@@ -5,7 +5,7 @@ module fourstate_tb;
   localparam real RCLK_HALF   = 0.588;
   localparam real CCLK_HALF   = 0.625;
   localparam real REGCLK_HALF = 2.5;
-  localparam real RRST_NS     = 8.0;   // minimum reset lengths of the specification
+  localparam real RRST_NS     = 12.0;  // minimum reset lengths of the specification
   localparam real CRST_NS     = 8.0;
   localparam real REGRST_NS   = 24.0;
   localparam int  SECTOR_BYTES = 64;

@@ -387,7 +387,7 @@ module fifo_tb;
         random_traffic(12);
         begin
           #($urandom_range(300, 50));
-          pulse_reset(round[0], 8.0);
+          pulse_reset(round[0], round[0] ? 12.0 : 8.0);
         end
       join
       settle();
@@ -414,7 +414,7 @@ module fifo_tb;
       else
         wr_stop = 1'b1;
       #20;
-      pulse_reset(of_rclk, 8.0);
+      pulse_reset(of_rclk, of_rclk ? 12.0 : 8.0);
       ready_hold = 1'b0;
       ready_percent = 100;
       #40;

@@ -561,7 +561,7 @@ module regs_tb;
             regrst_n = 1'b1;
           end else begin
             rrst_n = 1'b0;
-            #8;
+            #12;
             rrst_n = 1'b1;
           end
         end
@@ -580,7 +580,7 @@ module regs_tb;
     @(posedge regclk);
     #0.2;
     rrst_n = 1'b0;
-    #8;
+    #12;
     rrst_n = 1'b1;
     write(ADDR_GAP_LIMIT, 32'h0000_5678);
     read_check(ADDR_GAP_LIMIT);
