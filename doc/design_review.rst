@@ -306,14 +306,16 @@ write, a read in the update cycle and either side of it, and the 13-bit width.
      - own clock check (insertion per clock, mode and corner) and SLVT share on the
        2.0 layout
    * - F3
-     - The ``rrst_n`` minimum of 8 ns leaves 0.11 ns over the 7.89 ns that the register
-       handshake needs, and the reset's assertion reaches the acknowledge mask 100 to
-       150 ps after the pin.
-     - none
-     - No change. The mask comes from the reset synchronizer, whose release follows at
-       least one rclk edge after the pin's release, so the mask's low pulse is longer
-       than the pin's by more than the assertion delay.
-     - bench ``reset_rclk`` and ``reset_all`` (resets in traffic at the minimum length)
+     - A write that is acknowledged as ``rrst_n`` asserts is served again after an 8 ns
+       reset. The front end's request level falls two regclk periods after it takes
+       the acknowledge, and the acknowledge mask and the request-level path may each
+       take up to 1,052.6 ps under the constraints, so the handshake needs 10.0 ns.
+     - serious
+     - The ``rrst_n`` minimum is 12 ns. ``crst_n`` stays at 8 ns and ``regrst_n`` at
+       24 ns.
+     - bench ``reset_rclk`` and ``reset_all`` and the register block's unit bench hold
+       ``rrst_n`` for 12 ns. They run at zero delay, which cannot show the case, so the
+       figure rests on the derivation in the specification (section Resets).
    * - F4
      - The block's drops and the chip's add. At 950 MHz the block uses about 1.71% of
        the 2% on VDD, so a chip that kept release 1.1's remainder of 0.44% would go
@@ -419,7 +421,8 @@ which hold as planned. The timing figures below are the reader's own estimates o
        after the assertion, so a flagged closing entry or a new first entry counted
        in those cycles sets it.
      - minor
-     - The row gives those two edges.
+     - The row gives those two edges: an entry presented at the first sets the bit,
+       and one at the second may.
      - top-level ``reset_cclk`` and ``delays`` runs; the FIFO unit bench's
        ``+test=cuts`` (an entry counted while the direct reset blocks its write)
    * - G5

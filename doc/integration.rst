@@ -258,14 +258,16 @@ synchronizer. In test modes ``test_mode`` holds every synchronized reset inactiv
 =============  =====================================================  =======
 reset          clears                                                 minimum
 =============  =====================================================  =======
-``rrst_n``     data path, register file, both FIFO sides              8 ns
+``rrst_n``     data path, register file, both FIFO sides              12 ns
 ``crst_n``     both FIFO sides and the byte port                      8 ns
 ``regrst_n``   register port front end                                24 ns
 =============  =====================================================  =======
 
-The lengths follow from four edges of the slowest clock that each reset clears, and
-the specification derives them (section Resets). What each reset does alone is given
-in :doc:`interface`.
+The ``crst_n`` and ``regrst_n`` lengths follow from four edges of the slowest clock
+that each clears. The ``rrst_n`` length follows from the register handshake, so that a
+request acknowledged as the reset asserts is not served again after it. The
+specification derives them (section Resets). What each reset does alone is given in
+:doc:`interface`.
 
 Power
 -----

@@ -157,8 +157,10 @@ A sector is dropped whole when two FIFO entries are not free at its first write,
 the read side is not ready yet. The second case covers a sector whose first entry comes
 within a few cycles after a ``crst_n`` reset ends: the write side is ready 4 rclk edges
 after the release, and it sees the read side ready about 4 cclk edges plus 2 rclk edges
-after it. A sync that is ignored, because it comes less than 256 beats after the previous
-one, does not end the sector.
+after it. A sector whose first entry reaches the write side while that side is in reset
+(during ``crst_n`` or ``rrst_n`` and until 4 rclk edges after the release) is lost
+without a count in ``DROP_COUNT`` or ``SECTOR_DROPPED``. A sync that is ignored, because
+it comes less than 256 beats after the previous one, does not end the sector.
 
 Seen from the ports, without a reset in between, ``TA_BYTES`` equals the number of
 bytes with ``cb_ta`` high from a sector's ``cb_first`` to its ``cb_last``. The count is
@@ -167,11 +169,10 @@ sector's count unless a later sector has been completed by then. A read requeste
 a sector is being completed may return the previous or the new count.
 
 A ``crst_n`` reset that asserts while a closing entry is presented can meet the
-write side in either of two cycles. The count and its done pulse are taken under the
-synchronous reset of the write side, which follows the assertion by two rclk edges.
-A closing entry presented before that counts, even if the direct reset has already
-stopped its write into the FIFO, and a ``TA_BYTES`` read then returns the previous or
-the new count, never another value.
+write side in either of two cycles. A closing entry presented at the first rclk edge
+after the assertion counts, even though the direct reset has already stopped its write
+into the FIFO. One presented at the second edge may or may not count. A ``TA_BYTES``
+read then returns the previous or the new count, never another value.
 
 Changes of release 2.1
 ----------------------
@@ -216,10 +217,9 @@ reset alone     effect on ``TA_SEEN``
 ==============  ===============================================================
 ``rrst_n``      cleared, as every register; 0 from the first cycle after the
                 reset ends until a flagged byte is counted
-``crst_n``      not cleared; the write side counts bytes until its synchronous
-                reset, two rclk edges after the assertion, so a flagged entry
-                presented in those cycles still sets it; after that nothing
-                sets it until the write side is ready again
+``crst_n``      not cleared; a flagged entry presented at the first edge after
+                the assertion still sets it, and one at the second may; after
+                that nothing sets it until the write side is ready again
 ``regrst_n``    unchanged; a clearing write cut by the reset may or may not have
                 been carried out, as for every register
 ==============  ===============================================================
@@ -235,17 +235,26 @@ reset          effect
                in progress is lost. A register request taken by the front end during or
                before the reset waits: the acknowledge level is held low while the
                rclk domain is in reset, even with rclk stopped, and the request is
-               carried out once the reset has ended.
+               carried out once the reset has ended. No request is carried out
+               while the rclk domain is in reset. A request that it carried out
+               just before ``rrst_n`` asserted can still be acknowledged in the
+               first three regclk cycles of the reset, and the reset clears its
+               effect.
 ``crst_n``     Clears both FIFO sides and the byte port. ``cb_valid`` falls at once.
                The write side drops the entries of the sector in progress and resumes
                at the next sector start. The data path and the registers run on.
-``regrst_n``   Clears the register front end only. ``reg_ack`` stays low. The rclk
-               side drops its acknowledge when it sees the request fall, and a new
-               request is taken only after that. A request cut by the reset may or
-               may not have been carried out; the register file keeps its contents.
+``regrst_n``   Clears the register front end only. ``reg_ack`` stays low from the
+               third regclk edge of the reset. Before that, it can still
+               acknowledge a request that the rclk side has carried out.
+               ``reg_rdata`` is cleared to 0. The rclk side drops its acknowledge
+               when it sees the request fall, and a new request is taken only after
+               that. A request cut by the reset may or may not have been carried
+               out; the register file keeps its contents.
 =============  ======================================================================
 
 No port takes a transfer while the logic behind it is in reset: no pair is taken while
-the rclk domain is in reset, no byte is presented while either FIFO side is in reset or
-not ready, and no register request completes while the rclk domain is in reset. Each
+the rclk domain is in reset, and no byte is presented while either FIFO side is in
+reset or not ready. No request is carried out while the rclk domain is in reset. A
+request that it carried out just before ``rrst_n`` asserted can still be acknowledged in
+the first three regclk cycles of the reset, and the reset clears its effect. Each
 reset's minimum length is given in the plan; a longer one has the same effect.

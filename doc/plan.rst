@@ -22,9 +22,13 @@ stage hands one sample pair on. It is either a real beat (``rs_valid`` high with
 channel enabled) or a drain beat (zero samples, issued by the input stage itself).
 Every pipeline stage carries a beat-valid tag next to its data. State that spans beats
 (moving sum, path metrics, survivor pointers, queue stamps) changes only on a tagged
-beat, so gaps in ``rs_valid`` change no result, only its timing. Pipeline stages have a
-fixed latency in cycles, and parallel paths that meet have equal latency, so that the
-same beat meets itself at every join. There is no global stall or enable net.
+beat, so gaps in ``rs_valid`` change no result, only its timing. The exception is the
+mark queue while it coalesces. Its fill is counted in cycles, and the detector output
+runs a few cycles of fixed pipeline ahead of its beats, so a gap can move the beats at
+which coalescing starts and ends, and with them the beats that are forced on.
+Pipeline stages have a fixed latency in cycles, and parallel paths that meet have equal
+latency, so that the same beat meets itself at every join. There is no global stall or
+enable net.
 
 In the rest of this document beat indices count beats at a named point since the last
 reset. Input beat ``k`` is the k-th beat issued by the input stage. Detector beat ``i``
@@ -49,7 +53,9 @@ A sector at the input stage is open from its sync until one of these ends it:
 * ``4 * SECTOR_BYTES`` beats have been received, counting the sync beat (normal end);
 * another accepted sync arrives (early end, sticky bit ``EARLY_SYNC``);
 * ``rs_valid`` stays low for ``GAP_LIMIT`` consecutive cycles inside the sector, with
-  ``GAP_LIMIT`` not zero (gap close, sticky bit ``GAP_CLOSE``);
+  ``GAP_LIMIT`` not zero (gap close, sticky bit ``GAP_CLOSE``). A gap closes after the
+  ``GAP_LIMIT`` held when it began (65,536 cycles if that was 0), unless ``GAP_LIMIT``
+  is 0 at that cycle, so a write during a gap applies from the next gap;
 * ``ENABLE`` is cleared (gap close at once, also ``GAP_CLOSE``).
 
 A gap close and a disable close are early ends that the output must see at the right
@@ -69,10 +75,11 @@ back would need back-pressure that the port does not have.
 After any end, the tail of the sector is still inside the realignment buffer and the
 detectors. Whenever ``rs_valid`` is low (or the channel is disabled) outside a sector,
 the input stage issues one drain beat per cycle until ``D + DRAIN_EXTRA`` beats, real or
-drain, have been issued since that end (``DRAIN_EXTRA`` = 1,088, derived below). Real
-samples that return before then are taken as usual and count toward the same total.
-The register bit ``BUSY`` is high while that count has not been reached. Drain beats
-carry zero samples and the ``erase`` tag.
+drain, have been issued since that end, the close beat of a gap or disable close being
+the first of them (``DRAIN_EXTRA`` = 1,088, derived below). Real samples that return
+before then are taken as usual and count toward the same total. ``BUSY`` is 1 from the
+cycle after a sync is accepted until that count has been reached. Drain beats carry
+zero samples and the ``erase`` tag.
 
 TA detector
 ~~~~~~~~~~~
@@ -222,7 +229,8 @@ more than ``D + L + 8 < 2,100`` beats ahead of it, so stamps are unambiguous.
   "mark on" is stored there instead, later transitions are not stored, and the sticky
   bit ``MARK_QUEUE_FULL`` is set. Once four entries are free again, the current mark is
   stored with its stamp and normal operation resumes. The mark is on meanwhile, which
-  is the safe side.
+  is the safe side. Which beats are forced on can depend on gaps in ``rs_valid`` (see
+  Beats).
 
 Selection and packing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -245,7 +253,9 @@ Output FIFO
 The entry is 46 bits: four bytes of 11 bits (``{first, last, ta, data[7:0]}``, byte 0 in
 bits 10:0) and a 2-bit count of valid bytes minus one in bits 45:44. At full rate one
 entry is written every 16 beats. The cclk side reads an entry and presents its bytes
-one per cycle on the valid/ready interface.
+one per cycle on the valid/ready interface. The read side holds up to two entries
+outside the buffer, the one presented and the next, so the write side's free count and
+its overflow and drop rules act on 34 entries in all.
 
 The write side applies the overflow rules, using the free count from its synchronized
 read pointer:
@@ -281,7 +291,9 @@ drain length                           D + L + packing + margin       D + 1,088 
 sector queue                           9 starts + 9 closes in flight  32 entries
 mark queue                             coalescing                     16 entries
 FIFO entry rate                        16 beats per 4 bytes           1 per 16 cycles
-FIFO read rate                         one byte per cclk              1 per 4 cycles
+FIFO read rate                         one byte per cclk within an    1 per 4 cycles at
+                                       entry, at least 3 cycles per   4 bytes
+                                       entry
 shortest sector                        SYNC_SPACING / 4               64 bytes
 =====================================  =============================  ================
 
@@ -414,20 +426,28 @@ stopped. In test modes ``test_mode`` holds both outputs inactive.
 =============  ==========================================================  ===========
 reset          clears                                                      minimum
 =============  ==========================================================  ===========
-``rrst_n``     data path, register file, both FIFO sides                   8 ns
+``rrst_n``     data path, register file, both FIFO sides                   12 ns
 ``crst_n``     both FIFO sides and the byte port                           8 ns
 ``regrst_n``   register port front end only                                24 ns
 =============  ==========================================================  ===========
 
 A reset must reach four edges of every clock it clears: the two synchronizer stages
 and the two plain stages that follow. The slowest rclk is 600 MHz (1.67 ns) and cclk is
-1.25 ns, so 4 x 1.67 = 6.7 ns, rounded up to 8 ns for ``rrst_n`` and ``crst_n``. The
-register front end runs at 5 ns, so ``regrst_n`` needs 20 ns, rounded up to 24 ns. The
-register handshake needs one more rule on ``rrst_n``: a request that is acknowledged as
-``rrst_n`` asserts must not be served again after the reset, which holds when the reset
-outlasts two regclk periods less two rclk periods (10 - 2.11 = 7.89 ns at 950 MHz). The
-8 ns minimum covers it. ``regrst_n`` needs nothing more, because the front end raises a
-request only once it sees the acknowledge level low.
+1.25 ns, so 4 x 1.67 = 6.7 ns, rounded up to 8 ns for ``crst_n``. The register front
+end runs at 5 ns, so ``regrst_n`` needs 20 ns, rounded up to 24 ns.
+
+The register handshake sets the ``rrst_n`` minimum. A request that is acknowledged as
+``rrst_n`` asserts must not be served again after the reset. The front end still
+completes such a request, and its request level falls two regclk periods after the edge
+at which its acknowledge synchronizer takes the acknowledge. The acknowledge mask drops
+the level only after its own path delay, so that edge can come up to this delay after
+the assertion. The fall then crosses into the rclk domain on the request-level path.
+Both paths are bounded at 1,052.6 ps in the constraints. The rclk side serves again at
+the fifth rclk edge after the release, so the fall must reach the request synchronizer
+within two rclk periods of the release. The reset must therefore outlast
+10 - 2.11 + 1.05 + 1.05 = 10.0 ns at 950 MHz, rounded up to 12 ns.
+``regrst_n`` needs no such rule, because the front end raises a request only once it
+sees the acknowledge level low.
 
 What each reset does alone is given in :doc:`interface`. The FIFO is cleared by either
 reset on both sides: each side has its own synchronizer of ``rrst_n AND crst_n``. Each
