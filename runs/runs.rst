@@ -492,3 +492,37 @@ the tree they use ideal clocks. Each name has a record beside this file.
      - 7,079.7 (no cell changed)
      - the router redraws the same 57 nets as the 2.1 ECO route with nothing changed, so
        their redraw does not come from the ECO; record in runs/release_2_1.rst
+   * - rst12
+     - clone of 2defa64 (benches with ``rrst_n`` at 12 ns), one ``make signoff``: both
+       releases built, signed off and checked as in rel21
+     - 2.0 and 2.1 as rel21, byte for byte; +20.6 / 0
+     - met
+     - +3.3 (2.0), +2.4 (2.1), FF
+     - 0
+     - 0 router markers, 0 DRC
+     - 7,079.7 (50,508 placed cells, 13 spares used in 2.1)
+     - exit status 0 in 10,628 s; **SIGNOFF PASS lakina_rcd_950**, 29 passed, and
+       **SIGNOFF PASS lakina_rcd_950_r2_1**, 30 passed, bench and gatesim with the 12 ns
+       resets and the record checks among them; record in runs/rst12.rst
+   * - release-2.0-rst12
+     - ``signoff run signoff/lakina_rcd_950.toml --release`` on rst12's
+       ``build/flow/7_eco``, same clone
+     - +20.6 / 0
+     - met
+     - +3.3 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 7,079.7 (50,508 placed cells)
+     - **SIGNOFF PASS lakina_rcd_950**, 29 passed at the release bars; record in
+       runs/rst12.rst
+   * - release-2.1-rst12
+     - ``signoff run signoff/lakina_rcd_950_r2_1.toml --release`` on rst12's
+       ``build/r2.1/flow/8_spares``, same clone
+     - +20.6 / 0
+     - met
+     - +2.4 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 7,079.7 (50,508 placed cells, 13 spares used)
+     - **SIGNOFF PASS lakina_rcd_950_r2_1**, 30 passed at the release bars; record in
+       runs/rst12.rst

@@ -41,8 +41,16 @@ the same call, with the start utilization listed as open for both. From the same
 clone, `signoff run signoff/lakina_rcd_950_r2_1.toml --release` gave the same verdict.
 Not applicable: antenna (the kit has no antenna rules), rebuilt, levels and faults.
 Every 2.1 figure below names `eco21c`, the run that wrote the rows, and came out the
-same in `rel21`. The later commits change documents, records and a listing script
-that make does not run.
+same in `rel21`.
+
+**Both releases were signed off again with `rrst_n` held for its 12 ns minimum in the
+benches** (doc/plan.rst, section Resets; run `rst12`, runs/rst12.rst). One `make
+signoff` from a clean clone of commit 2defa64 beside the lock (10,628 s, exit status 0)
+rebuilt both layouts byte for byte as in `rel21` and gave SIGNOFF PASS lakina_rcd_950,
+29 passed, and SIGNOFF PASS lakina_rcd_950_r2_1, 30 passed, with the bench on the RTL
+and on both netlists of each release and the record checks among them. Its views and
+own checks passed as in `rel21`, and `signoff run --release` on each level from the
+same clone gave the same verdicts at the release bars. The later commits change documents and records only.
 
 **Release 2.0 (950 MHz rclk) is signed off by the command and released: SIGNOFF PASS
 lakina_rcd_950, 29 passed, at the release bars** (`release-2.0`, runs/release_2_0.rst),
@@ -537,5 +545,12 @@ row lower and break the chip floorplan. Left open or noticed:
 - A `crst_n` edge that falls inside the setup window of the count flops (review finding
   E1) cannot be simulated at zero delay; the fix rests on its structure, and the FIFO
   unit bench checks the count of every done pulse across resets.
+- The 12 ns `rrst_n` minimum (review finding F3) rests on its derivation. The case it
+  covers, a write acknowledged as the reset asserts with the acknowledge mask and the
+  request-level path at their 1,052.6 ps bounds, needs those delays, and every bench
+  here runs at zero delay, where 8 ns passed too.
+- With the mark queue full, gaps in `rs_valid` can change which beats are forced on
+  (doc/plan.rst, sections Beats and Events). The bench fills the queue only in its
+  `marks` case, whose beats come without gaps, so this is not simulated here.
 - The three SPEF corners that the views write are the same file, since the kit has one
   set of extraction rules.
