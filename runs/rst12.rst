@@ -50,8 +50,10 @@ file                            rel21             rst12
 
 ``7_eco.gds`` (70,266,354 bytes) and ``8_spares.gds`` (70,293,984 bytes) have
 ``rel21``'s sizes. The digest of ``8_spares.gds`` differs from ``rel21``'s
-(548b861c75fe0e73 against fba50bbe41246796) because the file carries the time it was
-written in its library and structure headers (2026-12-27 09:00:11 here). The GDS
+(548b861c75fe0e73 against fba50bbe41246796). The file carries the time it was written
+in its library and structure headers (2026-12-27 09:00:11 here), which accounts for a
+different digest. ``rel21``'s file is no longer at hand, so the two were not compared
+record by record. The GDS
 comparison of the make call found the base layers and placed cells of 2.1 equal to
 2.0's and the differences on M1 to M6 and V1 to V5 only (``GDS_DIFFERS 19/0 20/0
 21/0 25/0 30/0 35/0 40/0 45/0 50/0 55/0 60/0``), as in ``rel21``.

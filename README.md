@@ -46,11 +46,12 @@ same in `rel21`.
 **Both releases were signed off again with `rrst_n` held for its 12 ns minimum in the
 benches** (doc/plan.rst, section Resets; run `rst12`, runs/rst12.rst). One `make
 signoff` from a clean clone of commit 2defa64 beside the lock (10,628 s, exit status 0)
-rebuilt both layouts byte for byte as in `rel21` and gave SIGNOFF PASS lakina_rcd_950,
-29 passed, and SIGNOFF PASS lakina_rcd_950_r2_1, 30 passed, with the bench on the RTL
-and on both netlists of each release and the record checks among them. Its views and
-own checks passed as in `rel21`, and `signoff run --release` on each level from the
-same clone gave the same verdicts at the release bars. The later commits change documents and records only.
+rebuilt both layouts as in `rel21`, with equal synthesis netlists, DEFs and final
+netlists, and gave SIGNOFF PASS lakina_rcd_950, 29 passed, and SIGNOFF PASS
+lakina_rcd_950_r2_1, 30 passed, with the bench on the RTL and on both netlists of each
+release and the record checks among them. Its views and own checks passed as in
+`rel21`, and `signoff run --release` on each level from the same clone gave the same
+verdicts at the release bars. The later commits change documents and records only.
 
 **Release 2.0 (950 MHz rclk) is signed off by the command and released: SIGNOFF PASS
 lakina_rcd_950, 29 passed, at the release bars** (`release-2.0`, runs/release_2_0.rst),
