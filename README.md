@@ -411,8 +411,9 @@ signoff/lakina_rcd_950_r2_1.toml --only design,bench,coverage,mutants`), the flo
 through global and detailed placement (failing on an unconstrained endpoint, an
 unmatched constraint, an illegal macro or an unconnected supply), `signoff run
 --early` on the placed database, and the floorplan and scan target check with its
-self-test. It passed all 13 steps in 855 s on a clean clone of commit 95cf878 with
-the locked limits beside it (lock check passed) and an empty HOME.
+self-test. It passed all 13 steps in 752 s on a clean clone of commit 9468d03 with
+the locked limits beside it (lock check passed) and an empty HOME; the later commits
+change documents only.
 
 The flow runs stage by stage, each stage rerun only when the content of its inputs or
 settings changes: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `repair` (after the
